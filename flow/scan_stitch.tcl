@@ -1,7 +1,10 @@
 # scan chains
 # Two chains are stitched by location. The flops of each clock domain (the tree behind one root and one
-# edge) stay together, so that a chain changes trees only between its segments, and a lockup latch,
-# open while the launching flop's clock is low, holds the data for half a cycle at each change.
+# edge) stay together, so that a chain changes trees only between its segments. Falling-edge segments
+# lead each chain: such a flop launches half a cycle before the next rising edge, so the step to a
+# rising-edge segment needs no lockup latch and keeps one shift cycle per flop. Between two segments of
+# the same edge, a lockup latch that is open while the launching flop's clock is low holds the data for
+# half a cycle.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -107,7 +110,8 @@ set tie_master [$db findMaster sg13g2_tiehi]
 set latch_master [$db findMaster sg13g2_dllrq_1]
 set lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  # segments west to east by their centre, each as a serpentine of 50 um columns
+  # falling-edge segments first, each group west to east by its centre, each segment as a serpentine of
+  # 50 um columns
   set placed {}
   foreach segment [dict get $segments $chain] {
     lassign $segment domain flops
@@ -117,8 +121,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     lappend placed [list [expr {$sum / [llength $flops]}] $domain $flops]
   }
+  set placed [concat \
+    [lsort -integer -index 0 [lsearch -all -inline -index {1 1} $placed 1]] \
+    [lsort -integer -index 0 [lsearch -all -inline -index {1 1} $placed 0]]]
   set order {}
-  set placed [lsort -integer -index 0 $placed]
   foreach segment $placed {
     lassign $segment centre domain flops
     set keyed {}
@@ -145,11 +151,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   set previous NULL
+  set previous_domain {}
   set source_net [dict get $heads $chain]
   set length 0
   foreach segment $order {
     lassign $segment domain flops
-    if {$previous ne "NULL"} {
+    if {$previous ne "NULL" && [lindex $previous_domain 1] == [lindex $domain 1]} {
       set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$lockups"]
       set tie [odb::dbInst_create $block $tie_master "scan_lockup_${chain}_${lockups}_tie"]
       set tie_net [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_reset_n"]
@@ -173,6 +180,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set previous $flop
       incr length
     }
+    set previous_domain $domain
   }
   set tail_pin [lindex $tails $chain]
   $tail_pin disconnect

@@ -59,15 +59,17 @@ module check_scan_tb;
 
   initial begin
     // each cycle reads scan_out and sets scan_in while clk is low, so that a bit applied in cycle j
-    // is seen in cycle j + length
+    // is seen in cycle j + length. Both happen 1 ns after the falling edge, since a chain that starts on
+    // a falling-edge flop samples scan_in at that edge.
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
+      #1;
       for (int chain = 0; chain < 2; chain++) begin
         observed[chain][cycle] = scan_out[chain];
         lfsr[chain] = {lfsr[chain][30:0], lfsr[chain][31] ^ lfsr[chain][21] ^ lfsr[chain][1] ^ lfsr[chain][0]};
         applied[chain][cycle] = lfsr[chain][0];
         scan_in[chain] = lfsr[chain][0];
       end
-      #(HALF_PERIOD) clk = 1'b1;
+      #(HALF_PERIOD - 1) clk = 1'b1;
       #(HALF_PERIOD) clk = 1'b0;
     end
 
