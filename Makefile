@@ -8,6 +8,8 @@ TOP := outwash_blm
 BUILD := build
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_CORES ?= 8
+# --record renews runs/signoff.csv from a whole run
+SIGNOFF_FLAGS ?=
 
 include tools/tools.mk
 
@@ -16,7 +18,7 @@ SDC_FUNC := constraints/func.sdc
 SDC_SCAN := constraints/scan.sdc
 SDC_BIST := constraints/bist.sdc
 
-.PHONY: all synth equiv-synth equiv-placed signoff signoff-ci early early-synth test clean FORCE
+.PHONY: all synth equiv-synth equiv-placed signoff signoff-ci model-check early early-synth test clean FORCE
 .DEFAULT_GOAL := all
 
 # A stage depends on a stamp that holds a hash of its inputs' content. The stamp is
@@ -70,7 +72,7 @@ equiv-placed: $(PNR_DIR)/equiv.pass
 
 # sign-off
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff_ci
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
@@ -81,12 +83,23 @@ early-synth: $(NETLIST)
 # the command's verdict and the project's own scripts; both always run
 signoff: $(NETLIST) $(SIGNOFF_INPUTS)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
+# reference model: its own cases, and the testbench cases against a fresh generation, which must
+# also fail on a changed copy
+model-check:
+	python3 model/blm_model.py --selftest
+	python3 model/check_cases.py
+	@rm -rf $(BUILD)/model_bad && mkdir -p $(BUILD)/model_bad && cp tests/cases/*.hex $(BUILD)/model_bad/
+	@first=$$(ls $(BUILD)/model_bad/*_stream.hex | head -1); sed -i '1s/^./x/' $$first
+	@if python3 model/check_cases.py --cases $(BUILD)/model_bad > $(BUILD)/model_bad.log 2>&1; then \
+	  cat $(BUILD)/model_bad.log; echo "model-check: a changed case passed"; exit 1; fi
+	@echo "model-check: a changed case fails as it must"
+
 # continuous integration
-test: signoff-ci equiv-placed early check-floorplan check-selftest
+test: signoff-ci model-check equiv-placed early check-floorplan check-selftest
 
 clean:
 	rm -rf $(BUILD)/syn $(BUILD)/signoff $(BUILD)/signoff_ci $(BUILD)/signoff_early $(BUILD)/signoff_early_synth
