@@ -41,10 +41,11 @@ foreach {group count} {hist 6 thr 2 casc 2} {
 }
 
 # core and die
-# The core is square and sized so that the final cells plus the macros fill the specification's
-# utilization. The final cell area is the netlist's standard cells with every flop grown to its scan
-# twin, and growth for the clock, reset and scan enable trees, hold buffers, repair and spares. growth
-# is set at RTL freeze from a trial run to routing; until then the outline follows the netlist.
+# The core is sized so that the final cells plus the macros fill the specification's utilization. The
+# final cell area is the netlist's standard cells with every flop grown to its scan twin, and growth
+# for the clock, reset and scan enable trees, hold buffers, repair and spares. At RTL freeze the outline
+# was fixed from the freeze run, whose final database reads 52.05 %; the estimate is still printed, and
+# a netlist that no longer fits stops the stage.
 set scan_twins {
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
@@ -68,12 +69,16 @@ foreach inst [$block getInsts] {
   }
 }
 set final_cell_area [expr {($cell_area + $scan_area) * (1 + $growth)}]
-set core_side [expr {sqrt(($final_cell_area + $macro_area) / $target_utilization)}]
 
 set site_width 0.48
 set row_height 3.78
-set core_width [expr {ceil($core_side / $site_width) * $site_width}]
-set core_height [expr {ceil($core_side / $row_height) * $row_height}]
+set core_width 1986.72
+set core_height 1988.28
+set estimate [expr {($final_cell_area + $macro_area) / ($core_width * $core_height)}]
+if {abs($estimate - $target_utilization) > 0.01} {
+  error [format "the netlist fills %.1f %% of the frozen core, not %.0f %% within one point" \
+    [expr {100 * $estimate}] [expr {100 * $target_utilization}]]
+}
 
 # seal ring, bond pad, pad cell, then core ring and pad routing on each side
 set seal_ring 70.0
