@@ -30,6 +30,9 @@ export FAST_LIB_FILES := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32
   $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
   $(foreach macro,$(SRAM_MACROS),$(KIT_LIBS)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
 export SDC_SCAN
+export TYP_LIB_FILES := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(foreach macro,$(SRAM_MACROS),$(KIT_LIBS)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
 STAGE_CORNERS := CORNERS="slow fast"
 
 # settings by stage
@@ -185,7 +188,39 @@ $(FINAL).gds: $(PNR_DIR)/7_sealed.gds
 	  -r scripts/active_fill.py >> $(PNR_LOGS)/7_fill.log 2>&1 || { tail -20 $(PNR_LOGS)/7_fill.log; exit 1; }
 	@grep -E '^(active|metal) fill' $(PNR_LOGS)/7_fill.log
 
-.PHONY: floorplan pdn place cts route finish gds layout-pictures check-floorplan
+# hand-off views: GDS, netlists, abstract, one timing model and SPEF per corner, the constraints and the
+# spare-cell map
+VIEWS_DIR := $(BUILD)/views
+VIEW_CORNERS := slow typ fast
+VIEW_INPUTS := $(FINAL).odb flow/views.tcl $(SDC_FUNC)
+
+$(VIEWS_DIR)/views.sdc: $(SDC_FUNC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEW_INPUTS) $(VIEWS_DIR)/views.sdc
+	VIEW_CORNER=$* VIEW_SDC=$(VIEWS_DIR)/views.sdc VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/views.tcl \
+	  > $(PNR_LOGS)/views_$*.log 2>&1 || { tail -20 $(PNR_LOGS)/views_$*.log; exit 1; }
+
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).sdc: $(VIEWS_DIR)/$(TOP)_slow.lib
+
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL).gds
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).v: $(FINAL).v
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP)_lvs.v: $(FINAL)_lvs.v
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP)_spares.csv: $(FINAL).def scripts/spare_map.py
+	python3 scripts/spare_map.py --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --def $< --out $@
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef) \
+  $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).sdc $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_lvs.v \
+  $(VIEWS_DIR)/$(TOP)_spares.csv
+
+.PHONY: floorplan pdn place cts route finish gds layout-pictures check-floorplan views
 floorplan: $(FLOORPLAN).odb
 pdn: $(PDN).odb
 place: $(PLACE).odb
