@@ -29,12 +29,14 @@ sign-off checks by their name in the sign-off command.
      - A clear pass writes zero to every delay-line, history and sum word
        after ``rst_n``, after BIST and after a slot-counter write, with the
        lanes held and both permits removed until it ends.
-     - ``windows`` and ``workload`` (every window against the model from the
-       clear pass after a SLOT_COUNT write); ``check-reset4`` (four-state
-       reset, clear pass ended, lanes in run, second reset in mid-traffic);
-       sign-off ``gatesim`` (every run on the netlists from random memory
-       contents). Not covered yet: window values after ``rst_n`` pulsed under
-       a steady loss, and after BIST.
+     - ``reset`` (``rst_n`` pulsed under a steady loss: the 256-slot and
+       level-1 sums exact after the clear pass, both back at 0 with no trip
+       once the loss stops); ``bist`` (the same sums from zero after BIST
+       under a steady loss, memory words and thresholds zero); ``windows``
+       and ``workload`` (every window against the model from the clear pass
+       after a SLOT_COUNT write); ``check-reset4`` (four-state reset, clear
+       pass ended, lanes in run, second reset in mid-traffic); sign-off
+       ``gatesim`` (every run on the netlists from random memory contents)
    * - R2
      - Cascaded windows were compared only when their sum was rewritten. After
        an energy step that halves a threshold, a level-9 sum at 140 % of the
@@ -55,7 +57,9 @@ sign-off checks by their name in the sign-off command.
        would reach its threshold, so every level that ends a block is
        compared in stage 5.
      - ``latency`` (level-1 and level-9 block ends, 7 cycles from the pop
-       against 12)
+       against 12); ``bounds`` (every level 1 to 9 at a threshold equal to
+       its new sum trips at the block end itself, and at the sum plus one
+       does not)
    * - R4
      - Both permits came from one OR, register and arm command. Synthesis
        merges equal registers, and a floating ``scan_en`` pad could shift the
@@ -76,9 +80,13 @@ sign-off checks by their name in the sign-off command.
      - high
      - The SPI domain leaves reset at the falling edge of ``spi_cs_n``
        through a reset-hold flop that ``rst_n`` sets.
-     - every run (the first frame after the reset that starts it, a
-       TURN_LENGTH write, in ``workload`` an ID read); ``check-reset4`` (an
-       ID read as the first frame after a reset and after a second reset in
+     - ``reset`` (a write or a read as the first frame after ``rst_n`` at
+       its 100 ns minimum in mid-traffic at nine phases, with the core clock
+       stopped, with both group resets held, inside a frame and with
+       ``spi_cs_n`` high); ``spi`` (a whole frame after ``spi_cs_n`` high for
+       100 ns behind a frame cut at each of edges 1 to 47); every run (the
+       first frame after the reset that starts it); ``check-reset4`` (an ID
+       read as the first frame after a reset and after a second reset in
        mid-traffic)
    * - R6
      - Popping began in the first slot in which both aligned words were
@@ -94,8 +102,11 @@ sign-off checks by their name in the sign-off command.
      - medium
      - The read is held one cycle and returns the new word.
      - RTL assertion in ``blm_lane`` (the two ports never on one word in one
-       cycle). Not covered yet: a read timed into the write-back of a level-9
-       block end.
+       cycle); ``spi`` (WINDOW_DATA and MEM_DATA reads of a ``u_casc`` sum from
+       2 cycles before to 44 cycles after level-1 block ends, one cycle apart
+       where the write-back lands, and at 18 and 44 cycles after a level-9
+       block end, each the old or the new sum, and the new one after the
+       40-cycle bound)
    * - R8
      - The throughput figure divided by the slot counter, which read 3.000
        even when a lane missed pops.
@@ -141,10 +152,11 @@ sign-off checks by their name in the sign-off command.
      - high
      - A slot-counter write removes both permits, leaves run and starts a
        clear pass.
-     - ``windows`` (slot counter preset before a level-9 block end, values
-       checked); ``link`` (SLOT_COUNT write in run, counting resumes on the
-       next aligned frame). Not covered yet: window values after a
-       SLOT_COUNT write made in run.
+     - ``bounds`` (SLOT_COUNT writes made in run, then the sum of every
+       level exact at the next block end); ``clear`` (twelve SLOT_COUNT
+       writes in run with no trip at zero charge); ``windows`` (slot counter
+       preset before a level-9 block end, values checked); ``link``
+       (SLOT_COUNT write in run, counting resumes on the next aligned frame)
    * - S4
      - A stopped core clock left both permit registers high.
      - high
@@ -158,7 +170,10 @@ sign-off checks by their name in the sign-off command.
      - The lanes drain while the clear pass runs, and every link error
        returns them to drain, so that they align on fresh frames.
      - ``link`` (frame inside the clear pass, recovery after every link
-       error); ``merge`` (first word after run again)
+       error); ``clear`` (the end of twelve clear passes against every frame
+       position, no link error, counting resumed within 160 slots);
+       ``reset`` (realignment after every reset in mid-traffic, slot counter
+       and link bits checked); ``merge`` (first word after run again)
    * - S6
      - At a group skew of 4 slots some clock phases overflowed the 8-word
        FIFO, because the write side counts from a read pointer two edges old.
@@ -177,7 +192,10 @@ sign-off checks by their name in the sign-off command.
        two cycles and arming one more. Removal by a window over threshold is
        unchanged.
      - ``check-permits`` (cones share only reset and test-mode logic);
-       ``latency`` and ``link`` (removal timing); ``thresholds`` (arming)
+       ``latency`` and ``link`` (removal timing); ``thresholds`` (arming);
+       ``bist`` (removal by BIST START, arming refused while BIST runs);
+       ``reset`` (removal by FE_RESET, arming refused while a group is in
+       reset)
    * - S8
      - The netlist came out at 39,543 cells and 9,955 registers, against
        32,000 cells and 6,000 to 7,500 core registers planned. The planned
@@ -209,9 +227,10 @@ sign-off checks by their name in the sign-off command.
        run through all levels, and the lanes leave drain only once both have
        (at most 37 cycles after the pass). A word that reaches the comparison
        after a clear pass has started is not compared.
-     - not covered yet: a testbench run that steps SLOT_COUNT writes across
-       one turn and checks that TRIP stays 0 is written but not yet in the
-       testbench
+     - ``clear`` (twelve SLOT_COUNT writes in run, 4 cycles apart in a turn
+       of 16 slots, so that the end of the pass meets every frame and
+       pipeline position; STATUS.TRIP and ``irq`` stay low at zero charge
+       against level-1 thresholds of 1)
 
 The review also recomputed, without finding a fault, the memory read paths of
 all three macro types with a register at the pins (about 1 ns of slack), the

@@ -691,6 +691,14 @@ and for a ``u_casc`` word of 256 or more.
      - reads return 0, writes are dropped, and THR_ADDR still steps; BIST
        counts from the first edge after the START write takes effect until
        BIST.running falls
+   * - THR_DATA, MEM_DATA or WINDOW_DATA access that executes at the first,
+       second or third edge after BIST.running falls (the clear pass after
+       BIST starts at the third)
+     - a THR_DATA access is carried out, MEM_DATA and cascaded windows read 0
+       (every memory word is zero after BIST), and windows 0 to 2 read their
+       value from before BIST at the first and second edge and 0 at the
+       third, since only the clear pass resets the sums. A BIST START or
+       SLOT_COUNT write at these edges acts as in a clear pass
    * - BIST START while BIST runs
      - ignored
    * - BIST START during a clear pass or a reload
@@ -723,9 +731,16 @@ word of every ``u_casc``, and resets every window sum, the short-window delay
 lines, the previous residues and the staged cascade values. It takes 292 core
 cycles and sets CLEAR_DONE when it ends. It runs after ``rst_n`` is released
 (from the third or fourth ``clk`` edge after ``rst_n`` rises), after BIST
-(from the seventh edge after the memories' BIST enable falls), and after a
-SLOT_COUNT write (from the second edge after it takes effect). While it runs,
-the lanes drain and both permits stay low.
+(from the third edge after BIST.running falls, which is the seventh after the
+memories' BIST enable falls), and after a SLOT_COUNT write (from the second
+edge after it takes effect). While it runs, the lanes drain and both permits
+stay low.
+
+STATUS is 0 after ``rst_n``. The clear pass that follows the release sets
+CLEAR_DONE at the 296th or 297th edge after ``rst_n`` rises (about 2.5 us),
+and PERMIT bit 3 reads 1 until then. A STATUS read that executes before that
+edge therefore returns CLEAR_DONE as 0, and a later one returns it as 1 until
+it is cleared.
 
 Resets
 ------

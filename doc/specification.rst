@@ -468,15 +468,21 @@ Scan chains
 -----------
 
 Every flop whose clock comes from the ``clk`` pad or from a test clock mux is
-replaced by its scan twin after the floorplan, 9,944 flops in all. The SPI
+replaced by its scan twin after the floorplan, 9,971 flops in all. The SPI
 reset-hold flop, clocked by ``spi_cs_n``, stays out of the chains. The chains
 are stitched by location after a first global placement. The flops of one
 clock domain (one root and one edge, six domains in all) stay together. The
 largest, the rising edge of ``clk``, is split between the chains at its median
-x, and the others go whole to the shorter chain. Each segment runs west to
-east as a serpentine of 50 um columns. A lockup latch (``sg13g2_dllrq_1``),
-open while the launching flop's clock is low, stands at every change of
-segment, and no chain ends on the first stage of a synchronizer.
+x, and the others go whole to the shorter chain. Each segment runs as a
+serpentine of 50 um columns, and the segments of a chain run west to east by
+their centre, with the falling-edge segments first.
+
+A falling-edge flop launches half a cycle before the next rising edge, so the
+step from a falling-edge segment to a rising-edge one needs no lockup latch
+and keeps one shift cycle per flop. Between two segments of the same edge a
+lockup latch (``sg13g2_dllrq_1``), open while the launching flop's clock is
+low, holds the data for half a cycle. No chain ends on the first stage of a
+synchronizer.
 
 .. list-table::
    :header-rows: 1
@@ -486,13 +492,13 @@ segment, and no chain ends on the first stage of a synchronizer.
      - Segments
      - Lockup latches
    * - 0
-     - 4,994
+     - 5,008
      - 3
      - 2
    * - 1
-     - 4,950
+     - 4,963
      - 4
-     - 3
+     - 2
 
 The chains are longer than the 4,000 flops first planned, because the netlist
 holds more registers than the 6,000 to 7,500 first estimated. One load takes
@@ -707,7 +713,9 @@ Verification
 The reference model (``model/blm_model.py``) implements the arithmetic of the
 interface document, and a generator builds the test cases of the testbench
 from it. The self-checking testbench ``blm_tb`` is written from the interface
-document and reads only pins.
+document and reads only pins. The first six runs below play generated cases.
+The others build their own streams (steady losses and block patterns whose
+sums follow in closed form) and time their accesses against the pins.
 
 .. list-table::
    :header-rows: 1
@@ -733,6 +741,48 @@ document and reads only pins.
    * - ``link``
      - every link error, a phase sweep with drift, group skews of 4 and 9
        slots, a frame inside a clear pass, a stopped core clock
+   * - ``reset``
+     - ``rst_n`` for 100 ns in mid-traffic at nine phases across one slot and
+       with the core clock stopped, each followed by a write and a read as
+       the first frames, realignment, the slot counter and STATUS; ``rst_n``
+       under a steady loss, with the 256-slot and level-1 sums exact after
+       the clear pass and back at 0 without a trip once the loss stops;
+       FE_RESET_A, FE_RESET_B and both for one frame in run, with the
+       permits removed, refused arming, POP_COUNT kept and a GROUP_RESET
+       clear that meets its event; ``rst_n`` with both group resets held,
+       inside SPI frames and with ``spi_cs_n`` high; permits, ``irq`` and
+       ``spi_miso`` low while ``rst_n`` is low
+   * - ``spi``
+     - reset value and width of every register, read-only and unlisted
+       addresses, STATUS and TRIP cleared bit by bit, ``irq``, frames cut
+       after each of edges 1 to 47 and a frame of 52 edges, THR_ADDR stepping
+       and wrap, cut THR_DATA reads, a THR_DATA read in a clear pass,
+       MEM_DATA of charge, history, sum and staged words and of unused
+       addresses, WINDOW_DATA and MEM_DATA reads timed across level-1 and
+       level-9 write-backs
+   * - ``bist``
+     - BIST under a steady loss with both permits armed: the permits
+       removed, a second START ignored, refused arming and memory accesses,
+       BIST_DONE on ``irq`` after 5,163 cycles, memory words, thresholds and
+       windows zero after BIST with the cache kept; ENERGY and SLOT_COUNT
+       written during BIST; a START inside the clear pass after BIST; BIST
+       results cleared by ``rst_n``
+   * - ``clear``
+     - twelve SLOT_COUNT writes in run at a turn of 16 slots, each 4 cycles
+       later in the turn than the last, so that the end of the clear pass
+       meets every position of the frames and of the lane pipeline; TRIP,
+       link errors and ``irq`` stay low and the lanes return to run
+   * - ``bounds``
+     - the staged bound of each level 1 to 9, spread over all six channels,
+       after a slot-counter preset that ends every level at one slot: a
+       threshold equal to the new sum removes the permits at the block end
+       itself, and all nine at the sum plus one leave them high
+   * - ``test_mode``
+     - ``rst_n`` with the clocks stopped and ``test_mode`` high, FIFO traffic
+       on ``clk`` in test mode, a 100 ns ``rst_n`` with ``clk`` stopped, and
+       the return to the functional clocks at three phases of group B, each
+       without a link error; the lanes then align and run with equal
+       popped-word counts
 
 The project's own checks cover the scan shift through both chains, a
 four-state reset simulation, memory BIST on the netlist, the two permit cones,
