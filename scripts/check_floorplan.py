@@ -532,20 +532,32 @@ def check_chains(report, design, lefs):
                 break
             if master(inst).startswith("sg13g2_dllrq"):
                 lockups += 1
-                previous = ("lockup", None)
+                previous = ("lockup", previous[1] if previous else None)
             else:
                 if inst in seen:
                     problem = f"{inst} is in a chain twice"
                     break
-                if previous is not None and previous[0] == "flop" and domain(inst) != previous[1]:
-                    problem = f"{inst} changes clock domain with no lockup latch"
-                    break
+                # A falling-edge flop may hand over to a rising-edge one directly, half a cycle ahead,
+                # and a latch there would add a shift cycle. A rising-edge flop never feeds a falling
+                # one, and a change between two domains of one edge needs a lockup latch.
+                here = domain(inst)
+                if previous is not None and previous[1] is not None and here != previous[1]:
+                    falling_to_rising = previous[1][1] == 1 and here[1] == 0
+                    if previous[1][1] == 0 and here[1] == 1:
+                        problem = f"{inst} takes a falling edge behind a rising-edge flop"
+                        break
+                    if previous[0] == "flop" and not falling_to_rising:
+                        problem = f"{inst} changes clock domain with no lockup latch"
+                        break
+                    if previous[0] == "lockup" and falling_to_rising:
+                        problem = f"a lockup latch in front of {inst} follows a falling-edge flop"
+                        break
                 if pins_of[inst].get("SCE") is None:
                     problem = f"{inst} has no scan enable"
                     break
                 seen.add(inst)
                 flops.append(inst)
-                previous = ("flop", domain(inst))
+                previous = ("flop", here)
             starts = [(pins_of[inst][out], flip) for out, flip in (("Q", 0), ("Q_N", 1)) if out in pins_of[inst]]
             if not starts:
                 problem = f"{inst} drives no net"
