@@ -5,9 +5,10 @@ Run in KLayout's batch mode:
     klayout -zz -rd gds_in=GDS -rd gds_out=GDS -rd poly_share=0.5 -r scripts/active_fill.py
 
 The fill stays inside the seal ring and keeps clear of the outline of every cell that the top cell
-places, so no fill shape lies over a device. The free area is cut into square tiles that take either
-Activ squares or GatPoly bars, never both, so the two kinds keep their spacing to each other without a
-check of their own. poly_share is the part of the tiles that take GatPoly.
+places, so no fill shape lies over a device. The seal ring's Activ and pSD reach its inner edge, so
+the inside is shrunk by the same clearance as the cells. The free area is cut into square tiles that
+take either Activ squares or GatPoly bars, never both, so the two kinds keep their spacing to each
+other without a check of their own. poly_share is the part of the tiles that take GatPoly.
 """
 # pylint: disable=undefined-variable
 import sys
@@ -17,10 +18,12 @@ import pya
 ACTIV_FILL = (1, 22)
 GATPOLY_FILL = (5, 22)
 EDGE_SEAL = (39, 0)
+GRID = 0.005
 # Activ, GatPoly, Cont, nSD, pSD, NWell, PWell, TRANS, SalBlock and Passiv
 DEVICE_LAYERS = [(1, 0), (5, 0), (6, 0), (7, 0), (14, 0), (31, 0), (46, 0), (26, 0), (28, 0), (9, 0)]
 
-# Spacing from fill to the devices of a cell (AFil.c, AFil.d, GFil.d, GFil.e), rounded up.
+# Spacing from fill to the devices of a cell or of the seal ring (AFil.c, AFil.d, GFil.d, GFil.e),
+# rounded up.
 CELL_CLEARANCE = 1.1
 TILE = 20.0
 TILE_MARGIN = 0.55
@@ -40,6 +43,13 @@ dbu = layout.dbu
 
 def um(value):
     return int(round(value / dbu))
+
+
+def snap(value):
+    return grid * int(round(value / grid))
+
+
+grid = um(GRID)
 
 
 # inside of the seal ring
@@ -64,7 +74,7 @@ for instance in top.each_inst():
         keep_out.insert(instance.bbox())
 keep_out.merge()
 keep_out.size(um(CELL_CLEARANCE))
-free = inside - keep_out
+free = inside.sized(-um(CELL_CLEARANCE)) - keep_out
 
 # tiles
 box = inside.bbox()
@@ -96,11 +106,20 @@ def pattern_cell(name, layer, shape):
 
 activ_cell = pattern_cell("active_fill_square", ACTIV_FILL, ACTIV_SHAPE)
 poly_cell = pattern_cell("gatpoly_fill_bar", GATPOLY_FILL, GATPOLY_SHAPE)
+# The fill places each run of shapes where it fits best, off the drawing grid, so every run is
+# snapped to the grid afterwards. The move of up to 2 nm is far inside the margins above.
 for cell, zone, (width, height) in ((activ_cell, free & tiles_activ, ACTIV_BOX),
                                     (poly_cell, free & tiles_poly, GATPOLY_BOX)):
+    fill = layout.create_cell(f"{cell.name}s")
     fill_box = pya.Box(0, 0, um(width), um(height))
-    top.fill_region(zone, cell.cell_index(), fill_box, None)
-    placed = sum(instance.cell_inst.size() for instance in top.each_inst() if instance.cell_index == cell.cell_index())
+    fill.fill_region(zone, cell.cell_index(), fill_box, None)
+    arrays = [instance.cell_inst for instance in fill.each_inst()]
+    fill.clear_insts()
+    for array in arrays:
+        array.trans = pya.Trans(snap(array.trans.disp.x), snap(array.trans.disp.y))
+        fill.insert(array)
+    top.insert(pya.CellInstArray(fill.cell_index(), pya.Trans()))
+    placed = sum(array.size() for array in arrays)
     print(f"active fill: {placed} {cell.name} cells over {zone.area() * dbu * dbu / 1e6:.3f} mm2")
 
 layout.write(gds_out)
