@@ -61,7 +61,8 @@
       "+test=spi",
       "+test=bist",
       "+test=clear",
-      "+test=bounds"
+      "+test=bounds",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -46,8 +46,10 @@ module blm_tb;
   `include "blm_tb_resets.svh"
   `include "blm_tb_spi.svh"
   `include "blm_tb_bist.svh"
+  `include "blm_tb_test_mode.svh"
+  `include "blm_tb_recompare.svh"
 
-  always @(scan_out) if (rst_n === 1'b1 && scan_out !== 2'b00) fail($sformatf("scan_out is %b with test_mode low", scan_out));
+  always @(scan_out) if (rst_n === 1'b1 && test_mode === 1'b0 && scan_out !== 2'b00) fail($sformatf("scan_out is %b with test_mode low", scan_out));
 
   // watchdog
   real watchdog_us = 20000.0;
@@ -80,6 +82,7 @@ module blm_tb;
       "bist": run_bist();
       "clear": run_clear();
       "bounds": run_bounds();
+      "test_mode": run_test_mode();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 

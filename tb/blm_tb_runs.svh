@@ -247,6 +247,8 @@ task automatic run_latency();
   $display("level-9 sum of channel 4 after the block end: %0d", level9);
   spi_check(blm_pkg::REG_TRIP + 1, 32'h800, 32'h800);
   spi_check(blm_pkg::REG_TRIP + 4, 32'h800, 32'h800);
+
+  late_lane_recompare();
 endtask
 
 // exact staged bounds: a slot counter preset 512 slots before a block end of every level, a steady

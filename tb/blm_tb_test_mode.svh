@@ -1,0 +1,68 @@
+// test mode: rst_n acts directly and every clock runs from clk. A reset held with clk stopped must
+// leave both FIFOs consistent, so that traffic after leaving test mode sees no link error
+localparam int TEST_TRIALS = 3;
+localparam int TEST_RUN_CYCLES = 40;
+localparam int TEST_AFTER_CYCLES = 24;
+localparam int TEST_DRAIN_CYCLES = 300;
+
+// clocks stop low, so that switching test_mode makes no edge at the clock muxes
+task automatic stop_clocks();
+  fe_enable[0] = 1'b0;
+  fe_enable[1] = 1'b0;
+  clk_enable = 1'b0;
+  #(2.0 * period_ns);
+  while (clk !== 1'b0 || fe_clk[0] !== 1'b0 || fe_clk[1] !== 1'b0)
+    #1.0;
+endtask
+
+task automatic restart_clocks(input bit forwarded);
+  clk_enable = 1'b1;
+  if (forwarded) begin
+    fe_enable[0] = 1'b1;
+    fe_enable[1] = 1'b1;
+  end
+endtask
+
+task automatic test_mode_trial(input int trial);
+  stop_clocks();
+  rst_n = 1'b0;
+  test_mode = 1'b1;
+  #(RESET_MIN_NS);
+  restart_clocks(1'b0);
+
+  // reset with clk running, then FIFO traffic at the core clock
+  chip_reset(200.0);
+  wait_cycles(TEST_RUN_CYCLES + trial);
+
+  // rst_n at its minimum length with clk stopped
+  stop_clocks();
+  rst_n = 1'b0;
+  #(RESET_MIN_NS);
+  rst_n = 1'b1;
+  #(20.0);
+  restart_clocks(1'b0);
+  wait_cycles(TEST_AFTER_CYCLES);
+
+  // back to the functional clocks, with group B's forwarded clock a core cycle later each trial
+  stop_clocks();
+  test_mode = 1'b0;
+  fe_shift_ns[1] = real'(trial) * period_ns;
+  #(RESET_MIN_NS);
+  restart_clocks(1'b1);
+  wait_cycles(TEST_DRAIN_CYCLES);
+  expect_status(LINK_STATUS, 16'h0, $sformatf("test mode trial %0d", trial));
+endtask
+
+task automatic run_test_mode();
+  turn_length = 64;
+  fill_stream(0, 999, loss_word(1, 2, 3), loss_word(4, 5, 6));
+  for (int trial = 0; trial < TEST_TRIALS; trial++)
+    test_mode_trial(trial);
+
+  // the lanes align and run on both groups
+  spi_write(blm_pkg::REG_TURN_LENGTH, 32'd64);
+  realign(300);
+  check_slot_counter("after test mode");
+  snapshot_check(0, "after test mode");
+  expect_status(LINK_STATUS, 16'h0, "after test mode, in run");
+endtask
