@@ -47,7 +47,8 @@ sign-off checks by their name in the sign-off command.
        each cascaded window is compared again with its stored sum within
        150 cycles.
      - ``latency`` (energy step with a level-9 sum between the old and the
-       new threshold, single threshold write, the same two on a level-1 sum);
+       new threshold, single threshold write, the same two on a level-1 sum,
+       and an arm refused while one lane's re-comparison lags the other's);
        ``thresholds`` (threshold write of the current energy)
    * - R3
      - The slot word that closes a cascade block reached the permit register

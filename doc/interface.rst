@@ -429,7 +429,9 @@ completes.
 Read data is taken into the shifter at the 16th rising edge if the core has
 answered before the 14th. A memory or window read that is answered later
 returns 0 in that frame, and the access still completes. At 10 MHz every
-access is answered in time. A frame that ends before its 48th rising edge
+access is answered in time. The core clock may stop while frames are
+shifted. A request then waits in the SPI domain and executes at the 4th or 5th
+edge of ``clk`` after the clock runs again. A frame that ends before its 48th rising edge
 writes nothing. A read frame that ends after its 8th rising edge has made its
 read, with its side effects. Reads and writes of addresses that are not listed
 return 0 and change nothing, and reserved bits read 0.
@@ -649,8 +651,9 @@ threshold within 150 core cycles, and its over-threshold state is set from
 that comparison. A block end that falls between the threshold change and the
 re-comparison is compared with the old or the new threshold (order free), and
 the re-comparison then uses the value written at that block end. PERMIT bit 4
-covers the reload and the re-comparison after it, and RELOAD_DONE is set when
-both have ended in both lanes.
+covers the reload and the re-comparison after it until each lane's own
+re-comparison has ended, a pass that a block end restarts included, and
+RELOAD_DONE is set when both have ended in both lanes.
 
 Memory access and conflicts
 ---------------------------
@@ -793,4 +796,6 @@ replaced by ``clk`` inside the chip, ``rst_n`` acts on every register
 directly, FE_RESET has no effect, the clock gates are opened by ``scan_en``,
 the overflow clear of the permits is blocked, and two scan chains run from
 ``scan_in[i]`` to ``scan_out[i]``. With ``test_mode`` low, ``scan_en`` has no
-effect and ``scan_out`` is low.
+effect and ``scan_out`` is low. ``test_mode`` may change only while every clock
+input is stopped low. The chip then goes on from the state that it holds, and
+no reset is needed on the way back to the functional mode.

@@ -737,7 +737,8 @@ sums follow in closed form) and time their accesses against the pins.
    * - ``latency``
      - block-end latency at levels 1 and 9, comparison after an energy step
        and after a threshold write, an energy step just before a level-9 block
-       end
+       end, and a re-comparison of one lane delayed behind the other's, with
+       the clocks stopped so that each request executes at a chosen edge
    * - ``link``
      - every link error, a phase sweep with drift, group skews of 4 and 9
        slots, a frame inside a clear pass, a stopped core clock
