@@ -47,6 +47,7 @@ synth: $(NETLIST)
 
 # layout stages
 include flow/flow.mk
+include flow/eco.mk
 include scripts/checks.mk
 
 all: synth $(SIGNOFF_INPUTS)
@@ -80,11 +81,12 @@ early: $(PLACED_DEF)
 early-synth: $(NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(NETLIST) --out $(BUILD)/signoff_early_synth
 
-# the command's verdict and the project's own scripts; both always run
+# the command's verdict and the project's own scripts, then the ECO's; all of them always run
 signoff: $(NETLIST) $(SIGNOFF_INPUTS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # reference model: its own cases, and the testbench cases against a fresh generation, which must

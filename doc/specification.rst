@@ -664,11 +664,56 @@ within 200 um of one with 40 um to spare for legalization. A grid point over a
 macro or halo moves its group to the nearest row, and a cell still out of reach
 gets a group of its own. Each group holds a ``sg13g2_dfrbp_1`` on the core
 clock, a NAND2, a NOR2, a MUX2, two inverters, two buffers and three tie
-cells, with all inputs tied. The current placement has 147 groups. Before
-detailed routing, decap cells fill 60 % of the free row area, and the stage
-fails below 50 %. Filler cells take the rest. The metal-only ECO, an SPI
-register bit that forces both permits low, is to be built from the spares near
-the permit pads.
+cells, with all inputs tied. The final placement has 149 groups, and the
+farthest standard cell lies 172.1 um from one. Before detailed routing, decap
+cells fill 60 % of the free row area, and the stage fails below 50 %. Filler
+cells take the rest. ``make views`` writes the spare-cell map with the other
+hand-off views.
+
+Metal-only ECO
+--------------
+
+The ECO adds CONTROL[2] (PERMIT_FORCE). While it is 1, both permit registers
+are cleared at every edge and arming is refused. Once it is 0 again the
+permits stay low until they are armed. The bit is write-only and reads 0,
+since the spares cannot reach the register file's read multiplexer. The RTL and
+testbench change is a patch (``eco/permit_force.patch``) that the build
+applies to a copy of the project. The copy's own synthesis is the reference
+for the ECO's equivalence check, and its testbench checks the bit at the end
+of the ``clear`` run.
+
+The ECO script works on the frozen final database and moves no cell. It takes
+the write strobe of CONTROL from the frozen netlist, as the select that holds
+CONTROL[1], and builds the new register from the spare group nearest to
+CONTROL: its flop, reset by the register file's reset, and its multiplexer as
+the hold path. Each permit register gets the multiplexer and a buffer of the
+spare group nearest to it, so the two permits still share no gate. Only the
+touched nets are routed again, and the GDS is made from the ECO database by
+the same merge, seal ring and fill as the frozen one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Spare group
+     - Use
+   * - ``sg13g2_dfrbp_1``
+     - nearest to CONTROL
+     - PERMIT_FORCE
+   * - ``sg13g2_mux2_1``
+     - nearest to CONTROL
+     - hold unless CONTROL is written
+   * - ``sg13g2_buf_2``, ``sg13g2_mux2_1``
+     - nearest to ``permit_a``'s register
+     - next state of ``permit_a`` forced to 0
+   * - ``sg13g2_buf_2``, ``sg13g2_mux2_1``
+     - nearest to ``permit_b``'s register
+     - next state of ``permit_b`` forced to 0
+
+The ECO has a sign-off configuration of its own with the same limits, a
+frozen table that keeps ports, pins, outline, placement, clock tree and every
+layer below Metal1, and goals of no cell added, removed, moved or resized. A
+project script compares every base layer of the two GDS files by XOR.
 
 Budgets at the slow corner
 --------------------------

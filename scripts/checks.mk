@@ -93,6 +93,15 @@ check-spares: $(FINAL_DEF)
 check-tm2: $(or $(FINAL_GDS),$(FINAL_DEF))
 	$(TM2_CHECK) --layout $<
 
+XOR_CHECK = klayout -zz -rd threads=4 -r scripts/xor_base.py
+
+check-eco-xor: $(FINAL_GDS) $(ECO_PNR)/7_final.gds
+	@mkdir -p $(CHECKS_DIR)
+	$(XOR_CHECK) -rd frozen=$(FINAL_GDS) -rd eco=$(ECO_PNR)/7_final.gds -rd report=$(CHECKS_DIR)/eco_xor.txt
+
+check-eco-permits: $(ECO_PNR)/7_final.v $(ECO_PNR)/7_final.def
+	$(PERMIT_CHECK) --netlist $(ECO_PNR)/7_final.v --def $(ECO_PNR)/7_final.def
+
 check-clock: $(CTS_DB)
 	$(CLOCK_CHECK) --db $(CTS_DB) --mode func $(SDC_FUNC) --mode bist $(SDC_BIST) --mode scan $(SDC_SCAN) \
 	  --skew-modes func bist --spef "$(CTS_SPEF)" --work $(CHECKS_DIR)/clock
@@ -120,5 +129,8 @@ check-selftest: $(CELL_MODELS) $(STUCK_MEMORY) $(PLACED_NETLIST)
 	$(call expect_failure,check-decap,$(DECAP_CHECK) --def tests/cases/layout_bad.def,decap covers 0.0 %)
 	$(call expect_failure,check-spares,$(SPARE_CHECK) --def tests/cases/layout_bad.def,from a group)
 	$(call expect_failure,check-tm2,$(TM2_CHECK) --layout tests/cases/layout_bad.def,under 5 um where)
+	@mkdir -p $(CHECKS_DIR)/selftest/xor && klayout -zz -rd out=$(CHECKS_DIR)/selftest/xor -r tests/cases/xor_bad.py
+	$(call expect_failure,check-eco-xor,$(XOR_CHECK) -rd frozen=$(CHECKS_DIR)/selftest/xor/frozen.gds \
+	  -rd eco=$(CHECKS_DIR)/selftest/xor/eco.gds -rd report=$(CHECKS_DIR)/selftest/xor/report.txt,1 of 1 base layers)
 	$(call expect_failure,check-clock,$(CLOCK_CHECK) --def tests/cases/clock_bad.def --lef $(CHECK_LEFS) \
 	  --mode func tests/cases/clock_bad.sdc --memories 0 --work $(CHECKS_DIR)/selftest/clock,insertion;skew;over the SDC)

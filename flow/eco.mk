@@ -1,0 +1,55 @@
+# metal-only ECO: CONTROL[2] forces both permits low
+# The frozen design stays as it is. The ECO's RTL and test changes are a patch that is applied to a
+# copy of the project, whose own build folder takes the patched synthesis, the ECO layout made from
+# the frozen database, its GDS and its sign-off run.
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCH := eco/permit_force.patch
+ECO_PNR := $(ECO_SRC)/build/pnr
+ECO_FROZEN := $(ECO_SRC)/build/frozen
+ECO_CONFIG := signoff/$(TOP)_eco.toml
+PROJECT_FILES = $(shell git ls-files)
+
+$(ECO_DIR)/src.sha: FORCE
+	$(call content_stamp,$(PROJECT_FILES),$(ECO_PATCH))
+
+# the copy's build folder stays, since it holds the targets below
+$(ECO_SRC)/.patched: $(ECO_DIR)/src.sha
+	mkdir -p $(ECO_SRC)
+	find $(ECO_SRC) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +
+	git ls-files -z | xargs -0 cp --parents -t $(ECO_SRC)
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
+	touch $@
+
+eco-source: $(ECO_SRC)/.patched
+
+# the frozen database, DEF and GDS
+$(ECO_FROZEN)/7_final.odb: $(FINAL).odb $(FINAL).gds $(ECO_SRC)/.patched
+	mkdir -p $(@D)
+	cp $(FINAL).odb $(FINAL).def $(FINAL).gds $(@D)/
+
+ECO_INPUTS := $(ECO_FROZEN)/7_final.odb flow/setup.tcl flow/reports.tcl flow/eco_permit_force.tcl $(PNR_HOOKS)
+
+$(ECO_DIR)/layout.sha: $(ECO_INPUTS) FORCE
+	$(call content_stamp,$(ECO_INPUTS),$(ROUTE_SETTINGS))
+
+$(ECO_PNR)/7_final.odb $(ECO_PNR)/7_final.def $(ECO_PNR)/7_final.v $(ECO_PNR)/7_final_lvs.v &: $(ECO_DIR)/layout.sha
+	@mkdir -p $(ECO_PNR)/logs $(ECO_PNR)/reports
+	FROZEN_DIR=$(ECO_FROZEN) RESULTS_DIR=$(ECO_PNR) REPORTS_DIR=$(ECO_PNR)/reports $(STAGE_CORNERS) \
+	  $(PNR_RUN) flow/eco_permit_force.tcl > $(ECO_PNR)/logs/eco.log 2>&1 || { tail -40 $(ECO_PNR)/logs/eco.log; exit 1; }
+	@grep -E '^(eco|clock)' $(ECO_PNR)/logs/eco.log || true
+
+# the ECO's GDS is made by the copy's own flow from the ECO DEF, which it must not remake
+$(ECO_PNR)/7_final.gds: $(ECO_PNR)/7_final.def
+	$(MAKE) -C $(ECO_SRC) -o build/pnr/7_final.def -o build/pnr/7_final.sha build/pnr/7_final.gds
+
+eco-layout: $(ECO_PNR)/7_final.gds
+
+# the copy's synthesis, which the sign-off run proves the ECO netlist equal to
+eco-synth: $(ECO_SRC)/.patched
+	$(MAKE) -C $(ECO_SRC) synth
+
+eco-signoff: eco-layout eco-synth check-eco-xor check-eco-permits
+	cd $(ECO_SRC) && signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff
+
+.PHONY: eco-source eco-layout eco-synth eco-signoff

@@ -1,0 +1,26 @@
+include = "signoff/outwash_blm.toml"
+name = "outwash_blm_eco"
+
+# The metal-only ECO adds CONTROL[2], which forces both permits low, from spare cells. It is run in the
+# patched copy of the project, where build/ holds the ECO layout and build/frozen the frozen one.
+
+[frozen]
+start = "build/frozen/7_final.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+reason = "a metal-only ECO may change wires, vias and their fill, and nothing below Metal1"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
