@@ -1,7 +1,7 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -455,7 +455,8 @@
+@@ -457,7 +457,8 @@
       - RW
       - 0
       - [0] FE_RESET_A, [1] FE_RESET_B: hold the group's capture and FIFO in
@@ -139,3 +139,15 @@ diff --git a/tb/blm_tb_eco.svh b/tb/blm_tb_eco.svh
 +    fail($sformatf("%s: the permits rose to %b%b when CONTROL[2] was cleared", what, permit_b, permit_a));
 +  arm_both({what, ", after CONTROL[2] was cleared"});
 +endtask
+diff --git a/tb/blm_tb_spi.svh b/tb/blm_tb_spi.svh
+--- a/tb/blm_tb_spi.svh
++++ b/tb/blm_tb_spi.svh
+@@ -198,7 +198,7 @@
+   spi_check(blm_pkg::REG_WINDOW_DATA, 32'hFFFF_FFFF, 32'h0);
+ 
+   // field widths: every bit written, reserved bits read 0
+-  spi_write(blm_pkg::REG_CONTROL, 32'hFFFF_FFFC);
++  spi_write(blm_pkg::REG_CONTROL, 32'hFFFF_FFF8);
+   spi_check(blm_pkg::REG_CONTROL, 32'hFFFF_FFFF, 32'h0);
+   spi_write(blm_pkg::REG_TURN_LENGTH, 32'hFFFF_F0A5);
+   spi_check(blm_pkg::REG_TURN_LENGTH, 32'hFFFF_FFFF, 32'h0000_00A5);
