@@ -114,6 +114,40 @@ set group_a [nearest_group $groups $permit_a [list $register_group]]
 set group_b [nearest_group $groups $permit_b [list $register_group $group_a]]
 puts "eco: register in $register_group, permit_a mux in $group_a, permit_b mux in $group_b"
 
+# reset of the new register
+# It comes from the leaf of the register file's reset tree nearest to the new register that still has
+# a load to spare under the kit's fanout limit of 8.
+proc reset_leaf {block reference cell} {
+  set root [trace_back $reference]
+  lassign [centre $cell] x y
+  set best {}
+  set seen [dict create]
+  foreach other [$block getInsts] {
+    set pin [$other findITerm RESET_B]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    set net [$pin getNet]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [llength [$net getITerms]] > 8 || [trace_back $net] ne $root} {
+      continue
+    }
+    lassign [centre [$driver getInst]] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best eq {} || $distance < [lindex $best 1]} {
+      set best [list $net $distance]
+    }
+  }
+  if {$best eq {}} {
+    error "no leaf of the reset tree of [$reference getName] has a load to spare"
+  }
+  return [lindex $best 0]
+}
+
 # new connections
 set touched [dict create]
 # spares are dont_touch, which holds their pins too while they are changed
@@ -143,7 +177,7 @@ reconnect $hold_mux A1 $force_net
 reconnect $hold_mux S $hold_net
 reconnect $hold_mux X $force_next
 reconnect $flop D $force_next
-reconnect $flop RESET_B $reset_net
+reconnect $flop RESET_B [reset_leaf $block $reset_net $flop]
 reconnect $flop Q $force_net
 
 # Each permit's next state is 0 while CONTROL[2] is 1; the mux's A1 stays tied low. The register drives
@@ -164,6 +198,8 @@ foreach permit [list $permit_a $permit_b] group [list $group_a $group_b] side {a
   lappend placed $buffer $mux
 }
 
+set reset_leaf_net [[$flop findITerm RESET_B] getNet]
+puts "eco: reset of [$flop getName] from [$reset_leaf_net getName], now [expr {[llength [$reset_leaf_net getITerms]] - 1}] loads"
 foreach cell $placed {
   lassign [centre $cell] x y
   puts [format "eco: %s (%s) at %.1f, %.1f um" [$cell getName] [[$cell getMaster] getName] \
