@@ -71,9 +71,9 @@ sign-off checks by their name in the sign-off command.
        is gated by it.
      - ``thresholds`` (each permit armed and removed alone); ``link``
        (``scan_en`` and ``scan_in`` high with ``test_mode`` low,
-       ``scan_out`` checked low); ``check-permits`` (two registers and
-       disjoint cones on the synthesized netlist). Not met yet: the 50 um
-       between the permit registers, 5.4 um on the current placement.
+       ``scan_out`` checked low); ``check-permits`` (two registers, disjoint
+       gate cones and 56.7 um between the registers on the final database,
+       and the same on the ECO's)
    * - R5
      - The SPI domain left reset through a synchronizer on the idle
        ``spi_sclk``, so the first two bits of the first frame after a reset
@@ -122,15 +122,15 @@ sign-off checks by their name in the sign-off command.
      - high
      - 52 % is measured on the final routed database, and the outline is
        sized at RTL freeze from a trial run to routing.
-     - ``check-utilization`` on the final database (51.93 % on the final
-       layout of the clean-checkout build)
+     - ``check-utilization`` on the final database (52.05 % with the outline
+       fixed at RTL freeze)
    * - R10
      - The die left no room for the bond pads outside the pad cells.
      - medium
      - Each side allows 70 um of seal ring, 70 um of bond pad, 180 um of pad
        and 60 um of ring and routing.
-     - ``check-floorplan`` in CI (die, margins, pads per edge). Not covered
-       yet: DRC of a final GDS with seal ring.
+     - ``check-floorplan`` in CI (die, margins, pads per edge); sign-off
+       ``drc`` on the final GDS with seal ring and fill
    * - S1
      - With both forwarded clocks stopped, or both frame strobes stuck low,
        no listed link error fired and both permits could be armed.
@@ -202,19 +202,20 @@ sign-off checks by their name in the sign-off command.
        32,000 cells and 6,000 to 7,500 core registers planned. The planned
        1.85 mm core would have been filled to about 59 %.
      - medium
-     - ``SHORT_DEPTH`` set to 8. The outline follows the netlist until RTL
-       freeze (core 1.97 mm, die 2.73 mm).
+     - ``SHORT_DEPTH`` set to 8. The outline followed the netlist until RTL
+       freeze and was then fixed at a core of 1986.72 x 1988.28 um and a die
+       of 2749 um.
      - ``check-floorplan`` (outline, utilization before the tree); sign-off
        ``size``
    * - S9
-     - The scan chains hold 4,994 and 4,950 flops against the planned 4,000,
+     - The scan chains hold 5,008 and 4,963 flops against the planned 4,000,
        since the registers grew. One load takes 250 us at 20 MHz.
      - low
      - None: the two scan pads fix the chain count, and the test time is
        accepted.
-     - ``check-scan`` (shift through both chains of the placed netlist);
-       ``check-floorplan`` (every scan flop once, lockups at every domain
-       change, balance)
+     - ``check-scan`` (shift through both chains of the final netlist);
+       ``check-floorplan`` (every scan flop once, a lockup latch between
+       domains of one edge, balance)
    * - S10
      - A clear pass sets every held cascaded state to over threshold until
        the staging pass after it, about 35 cycles later. If both frame words
@@ -232,6 +233,17 @@ sign-off checks by their name in the sign-off command.
        of 16 slots, so that the end of the pass meets every frame and
        pipeline position; STATUS.TRIP and ``irq`` stay low at zero charge
        against level-1 thresholds of 1)
+   * - S11
+     - A lockup latch stood in front of a falling-edge capture register. The
+       latch opens in the phase in which the register samples, so it held one
+       bit, and chain 1 shifted one cycle later than its length.
+     - medium
+     - Falling-edge segments lead each chain, with no latch behind them,
+       since such a flop launches half a cycle before the next rising edge.
+       Lockup latches stand only between segments of the same edge.
+     - ``check-scan`` (both chains shift by exactly their length on the final
+       netlist); ``check-floorplan`` (no latch after a falling-edge flop, no
+       falling-edge flop after a rising-edge one)
 
 The review also recomputed, without finding a fault, the memory read paths of
 all three macro types with a register at the pins (about 1 ns of slack), the

@@ -531,16 +531,20 @@ the floorplan reads.
 Floorplan
 ---------
 
-The core is square. Its side is sized so that the final cells and the macros
-fill 52 % of it:
+The RTL is frozen. At the freeze the outline was fixed from the run to the
+final database: a core of 1,986.72 x 1,988.28 um in a die of 2,749 um
+square, which the final database fills to 52.05 % (standard cells other than
+fill and decap, plus the macros, over the core). The floorplan stage stops
+when a netlist's estimate leaves 52 % by more than one point. The estimate is
 
-``side = sqrt((1.15 * (cells + scan) + macros) / 0.52)``
+``(1.19 * (cells + scan) + macros) / core``
 
 where ``cells`` is the standard-cell area of the synthesized netlist and
-``scan`` the growth of every flop to its scan twin. The factor 1.15 stands for
+``scan`` the growth of every flop to its scan twin. The factor 1.19 stands for
 the clock, reset and scan-enable trees at the kit's fanout limit of 8, hold
-buffers, repair and spares. It is set at RTL freeze from a trial run to
-routing, and until then the outline follows the netlist.
+buffers, repair and spares, as measured from the synthesized to the routed
+design. From the freeze on, an RTL change needs a reason from a report, a
+review or a failing test.
 
 .. list-table::
    :header-rows: 1
@@ -548,24 +552,26 @@ routing, and until then the outline follows the netlist.
    * - Figure
      - Value
    * - standard cells of the netlist
-     - 0.763 mm2
+     - 0.764 mm2
    * - scan growth
-     - 0.144 mm2
-   * - final cell estimate (x 1.15)
-     - 1.044 mm2
+     - 0.145 mm2
+   * - final cell estimate (x 1.19)
+     - 1.081 mm2
    * - macros
      - 0.971 mm2
-   * - core (rounded up to the 0.48 um site and 3.78 um row)
-     - 1,968.96 x 1,969.38 um
+   * - core, on the 0.48 um site and 3.78 um row
+     - 1,986.72 x 1,988.28 um
    * - die
-     - 2,730 um square
+     - 2,749 um square
+   * - utilization on the final database
+     - 52.05 %
 
 Each side of the die adds 70 um of seal ring, 70 um of bond pad, 180 um of pad
 cell and 60 um for the core ring and pad routing, 380 um in all. The first
 floorplan assumed 0.8 mm2 of final cells and a core of 1.85 mm. The netlist
 came out larger, and the outline grew with it. Each edge has a pad row of
-2,090 um between the corner cells. Its pads are spread evenly in the order
-above, with gaps of 23 um (west and south), 55 um (north) and 64 um (east),
+2,109 um between the corner cells. Its pads are spread evenly in the order
+above, with gaps of 24 um (west and south), 56 um (north) and 65 um (east),
 filled with I/O filler cells, so that no two pads abut. A 70 um bond pad sits
 outside every pad cell.
 
@@ -621,7 +627,10 @@ are taken off the tree and driven through short buffer chains sized to arrive
 0.15 ns before the median register, which helps the memory read paths. With
 placement parasitics, the built tree puts the registers at 2.55 to 2.90 ns
 from the pad at the slow corner, a skew of 0.35 ns. These are estimates before
-routing.
+routing. On the extracted final database the project's clock script, which
+counts from the clock pad's core pin, measures an insertion of 2.61 ns and a
+skew of 0.42 ns at the slow corner, and 1.22 ns and 0.20 ns at the fast one,
+for the registers and memory clock pins of ``clk``.
 
 Power grid
 ----------
@@ -649,7 +658,9 @@ currents on their areas gives 7.0 mV on VDD and 7.2 mV on VSS, worst in the
 south-west corner, farthest from the pads. The rails, via stacks and memory
 grid add about 0.4 mV, so the estimate is 7.5 mV, 39 % of the budget. Straps of
 2.2 um at 75.6 um with a 10 um ring would give 19.5 mV. These figures are
-estimates, and the sign-off IR check runs on the final database.
+estimates. The sign-off IR check on the final database, at the peak workload's
+56.6 mW from the testbench workload run, gives 0.351 % (4.2 mV), with the
+supply pads as the only sources.
 
 The TopMetal2 straps stay below 5 um, so the kit's rule TM2.bR, 5 um between
 TopMetal2 lines wider than 5 um that run side by side for over 50 um, applies
