@@ -172,27 +172,41 @@ own group without a clock.
 Hand-off views
 --------------
 
+``make views`` writes the views of the final database into ``build/views``.
+
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Where it is built
-   * - SDC, one file per mode
-     - ``constraints/func.sdc``, ``constraints/scan.sdc``,
-       ``constraints/bist.sdc`` (committed)
-   * - synthesized netlist
-     - ``make synth``, into ``build/syn/outwash_blm.v``
-   * - placed netlist and DEF
-     - ``make place``, into ``build/pnr/4_place.v`` and ``4_place.def``
-   * - database after the clock tree
-     - ``make cts``, into ``build/pnr/5_cts.def``
-   * - routed database
-     - ``make route``, into ``build/pnr/6_2_route.def``
-   * - GDS with seal ring and fill, LEF abstract, Liberty per corner, final
-       netlist, SPEF
-     - no make target builds them yet
+     - File
+   * - GDS with seal ring and fill
+     - ``outwash_blm.gds``
+   * - final netlist, and the netlist with every cell and supply for LVS
+     - ``outwash_blm.v``, ``outwash_blm_lvs.v``
+   * - LEF abstract
+     - ``outwash_blm.lef``
+   * - timing model for the slow, typical and fast corner
+     - ``outwash_blm_slow.lib``, ``outwash_blm_typ.lib``,
+       ``outwash_blm_fast.lib``
+   * - parasitics for each corner
+     - ``outwash_blm_slow.spef``, ``outwash_blm_typ.spef``,
+       ``outwash_blm_fast.spef``
+   * - functional constraints after the clock tree
+     - ``outwash_blm.sdc``
+   * - spare-cell map (group, role, instance, cell, place)
+     - ``outwash_blm_spares.csv``
 
-The layout has not been routed to completion yet, so no final view exists.
-The SDC files are the ones used for synthesis, layout and sign-off. The
-``func`` and ``bist`` modes hold ``test_mode`` and ``scan_en`` at 0, and
-``scan`` times shift and capture at 20 MHz with ``test_mode`` at 1.
+The constraints of every mode are also committed as ``constraints/func.sdc``,
+``constraints/scan.sdc`` and ``constraints/bist.sdc``, which synthesis, layout
+and sign-off use. The ``func`` and ``bist`` modes hold ``test_mode`` and
+``scan_en`` at 0, and ``scan`` times shift and capture at 20 MHz with
+``test_mode`` at 1.
+
+Each timing model is written in a session that has only its own corner's
+libraries loaded, from the functional constraints without their driving cell,
+so that no board driver is counted into the arcs. The kit's extraction rules
+hold one RC model, so the three SPEF files carry the same parasitics. They are
+extracted with the bond pads and pad pins, which the sign-off's extraction
+leaves out, so ports read about 1.9 pF more load there. The timing models
+carry the voltage map of the core supply for the I/O supply as well, which a
+user of the models must set to the I/O voltage.
