@@ -45,6 +45,14 @@ $(ECO_PNR)/7_final.gds: $(ECO_PNR)/7_final.def
 
 eco-layout: $(ECO_PNR)/7_final.gds
 
+# picture of the ECO's wiring, from the CONTROL register's corner to the permit registers
+$(ECO_PNR)/eco.png: $(ECO_PNR)/7_final.def scripts/eco_picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_AREA="1380 1520 2420 2120" PICTURE_GROUPS="spare_7_6 spare_10_11 spare_9_11" \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/eco_picture.tcl > $(ECO_PNR)/logs/eco_picture.log 2>&1 \
+	  || { tail -20 $(ECO_PNR)/logs/eco_picture.log; exit 1; }
+
+eco-picture: $(ECO_PNR)/eco.png
+
 # the copy's synthesis, which the sign-off run proves the ECO netlist equal to
 eco-synth: $(ECO_SRC)/.patched
 	$(MAKE) -C $(ECO_SRC) synth
@@ -52,4 +60,4 @@ eco-synth: $(ECO_SRC)/.patched
 eco-signoff: eco-layout eco-synth check-eco-xor check-eco-permits
 	cd $(ECO_SRC) && signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff
 
-.PHONY: eco-source eco-layout eco-synth eco-signoff
+.PHONY: eco-source eco-layout eco-picture eco-synth eco-signoff
