@@ -687,7 +687,9 @@ Metal-only ECO
 The ECO adds CONTROL[2] (PERMIT_FORCE). While it is 1, both permit registers
 are cleared at every edge and arming is refused. Once it is 0 again the
 permits stay low until they are armed. The bit is write-only and reads 0,
-since the spares cannot reach the register file's read multiplexer. The RTL and
+since the spares cannot reach the register file's read multiplexer. The bit
+was reserved before the ECO, so software that writes reserved bits of CONTROL
+as 1 now removes both permits. The RTL and
 testbench change is a patch (``eco/permit_force.patch``) that the build
 applies to a copy of the project. The copy's own synthesis is the reference
 for the ECO's equivalence check, and its testbench checks the bit at the end
@@ -696,8 +698,9 @@ of the ``clear`` run.
 The ECO script works on the frozen final database and moves no cell. It takes
 the write strobe of CONTROL from the frozen netlist, as the select that holds
 CONTROL[1], and builds the new register from the spare group nearest to
-CONTROL: its flop, reset by the register file's reset, and its multiplexer as
-the hold path. Each permit register gets the multiplexer and a buffer of the
+CONTROL: its flop, reset from the nearest leaf of the register file's reset
+tree that has a load to spare under the fanout limit of 8, and its
+multiplexer as the hold path. Each permit register gets the multiplexer and a buffer of the
 spare group nearest to it, so the two permits still share no gate. Only the
 touched nets are routed again, and the GDS is made from the ECO database by
 the same merge, seal ring and fill as the frozen one.

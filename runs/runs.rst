@@ -4,7 +4,10 @@ Runs
 Each row is one run of the flow on the full design. WNS and hold are at the
 slow and fast corners with 5 % derates; layout rows from the clock tree on are
 the sign-off's figures on the routed database, earlier rows the flow's own.
-Area is the standard-cell area on that database.
+Area is the standard-cell area on that database. Overflow is the global
+router's last count of tracks over its adjusted capacity, which keeps a
+reserve on each layer, with the count of gcell edges short of real tracks in
+parentheses; the rows before the frozen layout give only the second.
 
 .. list-table::
    :header-rows: 1
@@ -81,3 +84,21 @@ Area is the standard-cell area on that database.
      - 726 GFil.d, fill off grid
      - 1.080
      - 05-final-layout
+   * - frozen layout from a clean checkout
+     - GDS, full sign-off
+     - +0.452
+     - 0
+     - +0.047
+     - 9 (0 short)
+     - 0
+     - 1.085
+     - 06-frozen-layout
+   * - metal-only ECO on the frozen layout
+     - ECO GDS, full sign-off
+     - +0.433
+     - 0
+     - +0.047
+     - 9 (0 short)
+     - 0
+     - 1.085
+     - 07-metal-eco
