@@ -128,3 +128,10 @@ max = 3.0
 [[goal]]
 figure = "bench_lost_slots"
 max = 0
+
+# outline fixed at RTL freeze for 52 % core utilization on the final database:
+# a die of 2749 um square (core 1986.72 x 1988.28 um)
+
+[[goal]]
+figure = "die_area_um2"
+max = 7557001.5
