@@ -188,37 +188,87 @@ $(FINAL).gds: $(PNR_DIR)/7_sealed.gds
 	  -r scripts/active_fill.py >> $(PNR_LOGS)/7_fill.log 2>&1 || { tail -20 $(PNR_LOGS)/7_fill.log; exit 1; }
 	@grep -E '^(active|metal) fill' $(PNR_LOGS)/7_fill.log
 
-# hand-off views: GDS, netlists, abstract, one timing model and SPEF per corner, the constraints and the
-# spare-cell map
+# hand-off views: GDS, netlists, abstract, one timing model and SPEF per corner, the constraints of each
+# mode, the spare-cell map and the summaries of the scan and BIST simulations
 VIEWS_DIR := $(BUILD)/views
+VIEW_WORK := $(BUILD)/views_work
 VIEW_CORNERS := slow typ fast
-VIEW_INPUTS := $(FINAL).odb flow/views.tcl $(SDC_FUNC)
+VIEW_MODES := func $(SDC_FUNC) scan $(SDC_SCAN) bist $(SDC_BIST)
+VIEW_INPUTS := $(FINAL).odb flow/views.tcl $(SDC_FUNC) $(SDC_SCAN) $(SDC_BIST)
 
-$(VIEWS_DIR)/views.sdc: $(SDC_FUNC)
-	@mkdir -p $(@D)
+# The committed views carry a header with the commit of the last change to the layout's sources (the
+# files that the stage stamps hash) and the record of the run that made the layout. Neither moves
+# with other commits, so a view rebuilt from the same layout equals the committed one.
+LAYOUT_SOURCES := $(sort $(filter-out $(BUILD)/%,$(RTL) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk \
+  $(FLOORPLAN_INPUTS) $(PDN_INPUTS) $(PLACE_INPUTS) $(CTS_INPUTS) $(ROUTE_INPUTS) $(FINISH_INPUTS) $(GDS_INPUTS)))
+LAYOUT_COMMIT = $(shell git -c core.abbrev=7 log -1 --format=%h -- $(LAYOUT_SOURCES) 2>/dev/null)
+LAYOUT_RUN := 06-frozen-layout
+view_header = python3 scripts/view_header.py --generator '$(1)' --commit '$(LAYOUT_COMMIT)' --run '$(LAYOUT_RUN)' $(2) $@
+
+$(VIEW_WORK)/model.sdc: $(SDC_FUNC)
+	@mkdir -p $(@D) $(VIEWS_DIR)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEW_INPUTS) $(VIEWS_DIR)/views.sdc
-	VIEW_CORNER=$* VIEW_SDC=$(VIEWS_DIR)/views.sdc VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/views.tcl \
-	  > $(PNR_LOGS)/views_$*.log 2>&1 || { tail -20 $(PNR_LOGS)/views_$*.log; exit 1; }
+$(VIEW_WORK)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEW_INPUTS) $(VIEW_WORK)/model.sdc
+	VIEW_CORNER=$* VIEW_SDC=$(VIEW_WORK)/model.sdc VIEW_MODES="$(VIEW_MODES)" VIEWS_DIR=$(VIEWS_DIR) \
+	  VIEW_WORK=$(VIEW_WORK) $(PNR_RUN) flow/views.tcl > $(VIEW_WORK)/views_$*.log 2>&1 \
+	  || { tail -20 $(VIEW_WORK)/views_$*.log; exit 1; }
 
-$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).sdc: $(VIEWS_DIR)/$(TOP)_slow.lib
+$(VIEW_WORK)/$(TOP).lef $(foreach mode,func scan bist,$(VIEW_WORK)/$(TOP)_$(mode).sdc): $(VIEW_WORK)/$(TOP)_slow.lib
+
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/$(TOP)_$(corner).lib)
+
+# The timing models take the I/O supply's voltage, the operating conditions and each pad pin's supplies
+# from the kit's pad library of their corner.
+view_pads = $(strip $(foreach lib,$(SLOW_LIB_FILES) $(TYP_LIB_FILES) $(FAST_LIB_FILES),\
+  $(if $(findstring /sg13g2_io_$(1)_,$(lib)),$(lib))))
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEW_WORK)/$(TOP)_%.lib $(FINAL).v scripts/liberty_supplies.py scripts/view_header.py
+	python3 scripts/liberty_supplies.py --model $< --netlist $(FINAL).v --out $(VIEW_WORK)/$(TOP)_$*_pads.lib \
+	  --pad-liberty $(call view_pads,$*)
+	$(call view_header,flow/views.tcl and scripts/liberty_supplies.py,$(VIEW_WORK)/$(TOP)_$*_pads.lib)
+
+$(VIEWS_DIR)/$(TOP).lef: $(VIEW_WORK)/$(TOP).lef scripts/view_header.py
+	$(call view_header,flow/views.tcl,$<)
+
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEW_WORK)/$(TOP)_%.sdc scripts/view_header.py
+	$(call view_header,flow/views.tcl,$<)
 
 $(VIEWS_DIR)/$(TOP).gds: $(FINAL).gds
+	@mkdir -p $(@D)
 	cp $< $@
 
 $(VIEWS_DIR)/$(TOP).v: $(FINAL).v
+	@mkdir -p $(@D)
 	cp $< $@
 
 $(VIEWS_DIR)/$(TOP)_lvs.v: $(FINAL)_lvs.v
+	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP)_spares.csv: $(FINAL).def scripts/spare_map.py
-	python3 scripts/spare_map.py --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --def $< --out $@
+$(VIEWS_DIR)/$(TOP)_spares.csv: $(FINAL).def scripts/spare_map.py scripts/view_header.py
+	@mkdir -p $(VIEW_WORK) $(@D)
+	python3 scripts/spare_map.py --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --def $< --out $(VIEW_WORK)/$(TOP)_spares.csv
+	$(call view_header,scripts/spare_map.py,$(VIEW_WORK)/$(TOP)_spares.csv)
 
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef) \
-  $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).sdc $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_lvs.v \
-  $(VIEWS_DIR)/$(TOP)_spares.csv
+# the summaries are what the scan and BIST checks print on the final netlist
+$(VIEWS_DIR)/$(TOP)_scan.txt: $(FINAL).v scripts/check_scan.py scripts/check_scan_tb.sv scripts/gate_netlist.py \
+  scripts/sim_run.py scripts/view_header.py
+	@mkdir -p $(VIEW_WORK) $(@D)
+	$(MAKE) -s --no-print-directory check-scan | tee $(VIEW_WORK)/$(TOP)_scan.txt
+	$(call view_header,scripts/check_scan.py,$(VIEW_WORK)/$(TOP)_scan.txt)
+
+$(VIEWS_DIR)/$(TOP)_bist.txt: $(FINAL).v scripts/check_bist.py scripts/check_bist_tb.sv scripts/check_spi.svh \
+  scripts/sim_run.py scripts/view_header.py
+	@mkdir -p $(VIEW_WORK) $(@D)
+	$(MAKE) -s --no-print-directory check-bist | tee $(VIEW_WORK)/$(TOP)_bist.txt
+	$(call view_header,scripts/check_bist.py,$(VIEW_WORK)/$(TOP)_bist.txt)
+
+VIEWS := $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) $(TOP).lef \
+  $(foreach mode,func scan bist,$(TOP)_$(mode).sdc) $(TOP).gds $(TOP).v $(TOP)_lvs.v $(TOP)_spares.csv \
+  $(TOP)_scan.txt $(TOP)_bist.txt
+
+views: $(addprefix $(VIEWS_DIR)/,$(VIEWS))
 
 .PHONY: floorplan pdn place cts route finish gds layout-pictures check-floorplan views
 floorplan: $(FLOORPLAN).odb

@@ -12,6 +12,7 @@ read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
 set views $::env(VIEWS_DIR)
+set work $::env(VIEW_WORK)
 
 # parasitics
 define_process_corner -ext_model_index 0 $corner
@@ -19,11 +20,18 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $views/$::env(DESIGN_NAME)_$corner.spef
 read_spef $views/$::env(DESIGN_NAME)_$corner.spef
 
-# timing model
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME)_$corner.lib
+# timing model, whose supplies are set from the pad library afterwards
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $work/$::env(DESIGN_NAME)_$corner.lib
 
-# abstract and constraints, once
+# abstract and the constraints of each mode, once
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
-  write_sdc -map_hpins $views/$::env(DESIGN_NAME).sdc
+  write_abstract_lef -bloat_occupied_layers $work/$::env(DESIGN_NAME).lef
+
+  # The first named mode takes the place of the default one, which has served the model.
+  foreach {mode sdc} $::env(VIEW_MODES) {
+    read_sdc -mode $mode $sdc
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+    write_sdc -mode $mode -map_hpins $work/$::env(DESIGN_NAME)_$mode.sdc
+  }
 }
