@@ -270,7 +270,22 @@ VIEWS := $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).
 
 views: $(addprefix $(VIEWS_DIR)/,$(VIEWS))
 
-.PHONY: floorplan pdn place cts route finish gds layout-pictures check-floorplan views
+# the timing models read back by the static timer at their corners, after their bad case
+LIBERTY_CHECK = python3 scripts/check_liberty.py --runner "$(PNR_RUN)" --script scripts/check_liberty.tcl \
+  --untimed 'scan_*' test_mode
+
+check-liberty: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+	@if $(LIBERTY_CHECK) --model slow tests/cases/liberty_bad.lib $(call view_pads,slow) \
+	  --work $(VIEW_WORK)/liberty_bad > $(VIEW_WORK)/liberty_bad.log 2>&1; then \
+	  cat $(VIEW_WORK)/liberty_bad.log; echo "check-liberty: the bad case passed"; exit 1; fi
+	@for fault in 'IOVDD at 1.08 V' 'no operating conditions' 'without related_power_pin' 'without an arc'; do \
+	  grep -q "$$fault" $(VIEW_WORK)/liberty_bad.log || { cat $(VIEW_WORK)/liberty_bad.log; \
+	  echo "check-liberty: the bad case failed, but not on '$$fault'"; exit 1; }; done
+	@echo "check-liberty: the bad case fails as it must ($$(grep -c '^FAIL' $(VIEW_WORK)/liberty_bad.log) faults)"
+	$(LIBERTY_CHECK) $(foreach corner,$(VIEW_CORNERS),--model $(corner) $(VIEWS_DIR)/$(TOP)_$(corner).lib \
+	  $(call view_pads,$(corner))) --work $(VIEW_WORK)/liberty
+
+.PHONY: floorplan pdn place cts route finish gds layout-pictures check-floorplan views check-liberty
 floorplan: $(FLOORPLAN).odb
 pdn: $(PDN).odb
 place: $(PLACE).odb
