@@ -285,7 +285,14 @@ check-liberty: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).li
 	$(LIBERTY_CHECK) $(foreach corner,$(VIEW_CORNERS),--model $(corner) $(VIEWS_DIR)/$(TOP)_$(corner).lib \
 	  $(call view_pads,$(corner))) --work $(VIEW_WORK)/liberty
 
-.PHONY: floorplan pdn place cts route finish gds layout-pictures check-floorplan views check-liberty
+# size and SHA-256 of every built view, for the release notes
+views-checksums:
+	@printf '%-28s %12s  %s\n' view bytes sha256
+	@cd $(VIEWS_DIR) && find . -type f | sed 's|^\./||' | sort | while read -r view; do \
+	  printf '%-28s %12d  %s\n' "$$view" "$$(stat -c %s "$$view")" "$$(sha256sum "$$view" | cut -d' ' -f1)"; done
+
+.PHONY: floorplan pdn place cts route finish gds layout-pictures check-floorplan views check-liberty \
+  views-checksums
 floorplan: $(FLOORPLAN).odb
 pdn: $(PDN).odb
 place: $(PLACE).odb
