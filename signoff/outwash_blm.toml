@@ -3,6 +3,8 @@ design = "design.json"
 
 [vars]
 layout = "build/pnr/7_final"
+# the ECO's run sets this to the main build's views
+views = "build/views"
 
 [files]
 synth = "build/syn/outwash_blm.v"
@@ -183,6 +185,48 @@ reason = "held from the request toggle until the acknowledge returns, taken when
 scheme = "qualified"
 from = ["u_core.u_regfile.spi_read_data"]
 reason = "read data held with the acknowledge toggle, loaded into the shifter only once the synchronized acknowledge matches the request"
+
+# hand-off views, each equal to the one that make views has just built
+
+[[rebuilt]]
+committed = "views/outwash_blm.lef"
+built = "$views/outwash_blm.lef"
+
+[[rebuilt]]
+committed = "views/outwash_blm_slow.lib"
+built = "$views/outwash_blm_slow.lib"
+
+[[rebuilt]]
+committed = "views/outwash_blm_typ.lib"
+built = "$views/outwash_blm_typ.lib"
+
+[[rebuilt]]
+committed = "views/outwash_blm_fast.lib"
+built = "$views/outwash_blm_fast.lib"
+
+[[rebuilt]]
+committed = "views/outwash_blm_func.sdc"
+built = "$views/outwash_blm_func.sdc"
+
+[[rebuilt]]
+committed = "views/outwash_blm_scan.sdc"
+built = "$views/outwash_blm_scan.sdc"
+
+[[rebuilt]]
+committed = "views/outwash_blm_bist.sdc"
+built = "$views/outwash_blm_bist.sdc"
+
+[[rebuilt]]
+committed = "views/outwash_blm_spares.csv"
+built = "$views/outwash_blm_spares.csv"
+
+[[rebuilt]]
+committed = "views/outwash_blm_scan.txt"
+built = "$views/outwash_blm_scan.txt"
+
+[[rebuilt]]
+committed = "views/outwash_blm_bist.txt"
+built = "$views/outwash_blm_bist.txt"
 
 # power
 
