@@ -82,9 +82,11 @@ early: $(PLACED_DEF)
 early-synth: $(NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(NETLIST) --out $(BUILD)/signoff_early_synth
 
-# the command's verdict and the project's own scripts, then the ECO's; all of them always run
+# The hand-off views come first, since both sign-off runs compare the committed views with them. Then
+# the command's verdict, the project's own scripts and the ECO's; all of them always run.
 signoff: $(NETLIST) $(SIGNOFF_INPUTS)
 	status=0; \
+	$(MAKE) -k views check-liberty || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) eco-signoff || status=1; \
