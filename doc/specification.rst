@@ -25,11 +25,6 @@ slot word and its frame bit per slot and handles its channels ``3 * lane + k``
 after alignment on the frame strobe, so the slot counter, the block ends of
 the cascade and the permit decision are common to all six channels.
 
-The design holds 39,543 cells after synthesis, of which 9,955 are registers,
-against the 32,000 placed cells of the requirements. The short window's depth
-was set to 8 (``SHORT_DEPTH`` in the RTL package), the low end of the accepted
-8 to 16, because the first synthesis at 12 gave 43,067 cells.
-
 Units
 -----
 
@@ -527,6 +522,288 @@ Pads
 That is 55 signal pads, 5 VDD, 5 VSS and 4 I/O supply pads, 69 in all. The pad
 wrappers are named ``u_pad_<edge><position>_<signal>`` in this order, which
 the floorplan reads.
+
+Size
+----
+
+The requirements planned about 32,000 placed cells. The short window's depth is
+8 (``SHORT_DEPTH`` in the RTL package), the low end of the accepted 8 to 16,
+because the first synthesis at 12 gave 43,067 cells. At depth 8 the netlist
+holds 39,397 cells: 39,318 standard cells, of which 9,972 are flops, the 69
+pads and the ten memories. The sign-off counts 39,373, since it leaves out the
+14 supply pads and the memories. The final database holds 51,887 standard
+cells other than fill and decap, 1.085 mm2. The three tables below are written
+by ``make census`` from the final DEF and the synthesized netlist.
+
+Every instance of the final database falls in exactly one class, which the
+census finds from the name that the flow gives it. Synthesized cells keep
+their netlist names. The tree builder names its buffers ``clkbuf_*``, the
+clock tree stage its trunk ``clock_trunk_*`` and ``clock_tap_*`` and the
+memory clock chains ``sram_clock_*``. Repair names hold buffers ``hold*``,
+its other buffers ``rebuffer*``, ``load_slew*``, ``max_cap*`` and
+``fanout*``, and the gates that it maps anew ``remap*``. Spare groups are
+``spare_*``. Placement gives every input that is tied to a constant a tie cell
+of its own beside it, 920 cells, most of them at memory pins. The kit has no
+well-tap or end-cap cells, so that class is empty.
+
+.. list-table:: Final database
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Area (um2)
+   * - synthesized gates
+     - 26,857
+     - 249,279
+   * - flops with scan
+     - 9,971
+     - 633,501
+   * - flops without scan
+     - 1
+     - 49
+   * - scan lockup latches
+     - 4
+     - 116
+   * - clock gates
+     - 172
+     - 5,305
+   * - clock trunk
+     - 13
+     - 590
+   * - clock tree buffers
+     - 2,114
+     - 81,882
+   * - memory clock buffers
+     - 99
+     - 2,335
+   * - hold buffers
+     - 1,123
+     - 12,610
+   * - repair buffers
+     - 7,790
+     - 61,446
+   * - remapped gates
+     - 1,166
+     - 10,970
+   * - spare cells
+     - 1,639
+     - 20,276
+   * - tie cells
+     - 926
+     - 6,721
+   * - antenna diodes
+     - 12
+     - 65
+   * - tap and end cells
+     - 0
+     - 0
+   * - **placed standard cells**
+     - **51,887**
+     - **1,085,145**
+   * - pad cells
+     - 69
+     - 993,600
+   * - bond pads
+     - 69
+     - 338,100
+   * - pad ring fillers and corners
+     - 224
+     - 654,480
+   * - memories
+     - 10
+     - 971,057
+   * - decap
+     - 70,416
+     - 855,301
+   * - fill
+     - 57,773
+     - 570,201
+
+.. list-table:: From the netlist to the final database
+   :header-rows: 1
+
+   * - Step
+     - Cells
+     - Area (um2)
+   * - synthesized standard cells
+     - 39,318
+     - 763,862
+   * - flops replaced by their scan twins
+     - 0
+     - +144,960
+   * - gates resized by repair
+     - 0
+     - +34
+   * - removed by repair (1,423 buffers, 275 inverters, 617 gates)
+     - -2,315
+     - -20,708
+   * - scan lockup latches added
+     - +4
+     - +116
+   * - clock trunk added
+     - +13
+     - +590
+   * - clock tree buffers added
+     - +2,114
+     - +81,882
+   * - memory clock buffers added
+     - +99
+     - +2,335
+   * - hold buffers added
+     - +1,123
+     - +12,610
+   * - repair buffers added
+     - +7,790
+     - +61,446
+   * - remapped gates added
+     - +1,166
+     - +10,970
+   * - spare cells added
+     - +1,639
+     - +20,276
+   * - tie cells added
+     - +924
+     - +6,706
+   * - antenna diodes added
+     - +12
+     - +65
+   * - **placed standard cells**
+     - **51,887**
+     - **1,085,145**
+
+A gate that synthesis left without a name is counted with the unit of the
+nearest named register or net that it feeds, and a gate that feeds only pads
+or memories with the nearest unit that feeds it.
+
+.. list-table:: Synthesized netlist by unit
+   :header-rows: 1
+
+   * - Unit (both lanes where there are two)
+     - Cells
+     - Flops
+     - Other cells
+     - Area (um2)
+   * - range merge
+     - 4,261
+     - 350
+     - 3,911
+     - 54,517
+   * - short window
+     - 2,673
+     - 1,104
+     - 1,569
+     - 69,145
+   * - long window
+     - 2,623
+     - 326
+     - 2,297
+     - 37,769
+   * - cascade
+     - 10,740
+     - 2,495
+     - 8,245
+     - 199,016
+   * - threshold
+     - 3,448
+     - 2,492
+     - 956
+     - 131,959
+   * - compare
+     - 4,555
+     - 90
+     - 4,465
+     - 48,005
+   * - lane ports and diagnostic reads
+     - 1,982
+     - 348
+     - 1,634
+     - 32,060
+   * - capture
+     - 79
+     - 76
+     - 3
+     - 3,741
+   * - FIFOs
+     - 4,710
+     - 1,340
+     - 3,370
+     - 94,062
+   * - slot timer
+     - 555
+     - 84
+     - 471
+     - 8,433
+   * - register file
+     - 2,146
+     - 641
+     - 1,505
+     - 45,712
+   * - SPI
+     - 288
+     - 82
+     - 206
+     - 5,804
+   * - memory BIST
+     - 1,140
+     - 500
+     - 640
+     - 30,701
+   * - permit
+     - 90
+     - 34
+     - 56
+     - 2,203
+   * - resets, test clock muxes and gates
+     - 28
+     - 10
+     - 18
+     - 733
+   * - **standard cells**
+     - **39,318**
+     - **9,972**
+     - **29,346**
+     - **763,862**
+   * - memories
+     - 10
+     -
+     -
+     - 971,057
+   * - pads
+     - 69
+     -
+     -
+     - 993,600
+
+The plan set no count by unit. It gave the registers by clock, 6,000 to 7,500
+on ``clk`` with the cascade staging deciding, about 340 on each forwarded clock
+and 110 on ``spi_sclk``, and it allowed 15 to 20 % of the synthesized area for
+scan, the trees, hold buffers, repair and spares. The netlist alone holds
+7,318 standard cells more than the whole placed plan, and layout adds 12,569.
+Of the 9,972 synthesized flops, ``clk`` drives 8,577 and each forwarded clock
+657 or 656. The excess is made up as follows.
+
+- Cascade staging. To compare every level at its block end in the pipeline of
+  the 256-slot window, each lane holds 27 staged bounds of 29 bits and a
+  remainder of 48 bits for each channel, 1,854 flops in both lanes. The
+  cascade is the largest unit, 10,740 cells or 27 % of the netlist.
+- Threshold cache. 36 thresholds of 32 bits a lane are 2,304 flops, loaded
+  through clock gates.
+- FIFOs. Alignment needs 16 words (see Alignment and FIFO depth), so each FIFO
+  holds 592 storage flops instead of 296, and its read multiplexer doubles.
+  The FIFOs take 4,710 cells.
+- Scan. Every flop but the SPI reset-hold flop is replaced by its scan twin,
+  which adds no cell but 0.145 mm2, 19 % of the synthesized area, and four
+  lockup latches.
+- Clock tree. The trunk, the trees below the taps and the memory clock chains
+  add 2,226 buffers and 0.085 mm2 (11 %).
+- Repair. Repair removed 2,315 synthesized buffers and gates and added 7,790
+  buffers, 1,166 remapped gates and 1,123 hold buffers, 0.064 mm2 (8 %) in
+  all. The spare groups add 1,639 cells (3 %) and the tie cells 924 (1 %).
+
+From the netlist to the final database the cells grow by 32 % and their area
+by 42 %, of which scan takes 19 points and the rest 23, against the 15 to 20 %
+planned for all of it. The outline was sized for these figures at RTL freeze
+(see Floorplan). No cell was added or removed to meet the planned count.
 
 Floorplan
 ---------

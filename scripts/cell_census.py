@@ -49,7 +49,7 @@ UNITS = [
     ("cascade", r"^u_core\.g_lane\[\d\]\.u_lane\.u_cascade\."),
     ("threshold", r"^u_core\.g_lane\[\d\]\.u_lane\.u_threshold\."),
     ("compare", r"^u_core\.g_lane\[\d\]\.u_lane\.u_compare\."),
-    ("lane memory ports", r"^u_core\.g_lane\[\d\]\.u_lane\."),
+    ("lane ports and diagnostic reads", r"^u_core\.g_lane\[\d\]\.u_lane\."),
     ("capture", r"^u_core\.u_capture_[ab]\."),
     ("FIFOs", r"^u_core\.u_fifo_[ab]\."),
     ("slot timer", r"^u_core\.u_slot_timer\."),
@@ -245,8 +245,8 @@ def growth_table(cells, members, views, placed, placed_area):
     return table
 
 
-def list_table(header, rows):
-    lines = [".. list-table::", "   :header-rows: 1", ""]
+def list_table(title, header, rows):
+    lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
     for row in [header] + rows:
         for index, cell in enumerate(row):
             lines.append(f"   {'*' if index == 0 else ' '} - {cell}".rstrip())
@@ -290,7 +290,7 @@ def main():
     for key, title, *_ in CLASSES:
         if key in PLACED_EXCLUDED:
             rows.append([title, f"{counts[key]:,}", f"{areas[key]:,.0f}"])
-    database = list_table(["Class", "Cells", "Area (um2)"], rows)
+    database = list_table("Final database", ["Class", "Cells", "Area (um2)"], rows)
 
     standard = {unit: row for unit, row in units.items() if unit not in SOURCE_UNITS}
     rows = []
@@ -304,15 +304,14 @@ def main():
     for unit in sorted(SOURCE_UNITS):
         count, _, area = units[unit]
         rows.append([unit, f"{count:,}", "", "", f"{area:,.0f}"])
-    by_unit = list_table(["Unit (both lanes where there are two)", "Cells", "Flops", "Other cells", "Area (um2)"],
-                         rows)
+    by_unit = list_table("Synthesized netlist by unit",
+                         ["Unit (both lanes where there are two)", "Cells", "Flops", "Other cells", "Area (um2)"], rows)
 
     summary = (f"synthesized {len(cells):,} cells ({total[0]:,} standard cells, {total[1]:,} flops); "
                f"placed {placed:,} standard cells")
-    growth = list_table(["Step", "Cells", "Area (um2)"], growth)
+    growth = list_table("From the netlist to the final database", ["Step", "Cells", "Area (um2)"], growth)
     with open(os.path.join(args.out, "census.rst"), "w") as out:
-        out.write(f"Final database\n\n{database}\nFrom the netlist to the final database\n\n{growth}\n"
-                  f"Synthesized netlist by unit\n\n{by_unit}")
+        out.write(f"{database}\n{growth}\n{by_unit}")
     print(f"census: {summary}; tables in {os.path.join(args.out, 'census.rst')}")
     return 0
 
