@@ -65,8 +65,8 @@ def pin_list(ports):
     return ", ".join(sorted(names))
 
 
-def list_table(header, rows):
-    lines = [".. list-table::", "   :header-rows: 1", ""]
+def list_table(title, header, rows):
+    lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
     for row in [header] + rows:
         for index, cell in enumerate(row):
             lines.append(f"   {'*' if index == 0 else ' '} - {cell}".rstrip())
@@ -143,8 +143,8 @@ def main():
             records.append(["insertion", mode, clock, f"{edge} {sink}", count, corner, f"{earliest[0]:.3f}",
                             f"{latest[0]:.3f}", f"pad {latest[1]:.3f}", earliest[2], latest[2]])
         table.append(cells)
-    insertion_table = list_table(["Clock", "Sinks", "Edge at the pin"] + [f"{corner} (ns)" for corner in corners],
-                                 table)
+    insertion_table = list_table("Clock insertion from the pin", ["Clock", "Sinks", "Edge at the pin"] +
+                                 [f"{corner} (ns)" for corner in corners], table)
 
     # ports: worst slack of the inputs, delay of the outputs from their clock pin
     groups = sorted({(row[0], row[1], row[2]) for row, _ in timing},
@@ -174,7 +174,8 @@ def main():
                 records.append(["port", mode, clock, f"{kind} {delay}", len(pins), corner, f"{worst:.3f}", "", "",
                                 "", ""])
             table.append(cells)
-    port_table = list_table(["Pins", "Clock", "Figure"] + [f"{corner} (ns)" for corner in corners], table)
+    port_table = list_table("Port timing", ["Pins", "Clock", "Figure"] + [f"{corner} (ns)" for corner in corners],
+                            table)
 
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "clock_insertion.csv"), "w", newline="") as out:
@@ -183,8 +184,7 @@ def main():
                          "earliest_pin", "latest_pin"])
         writer.writerows(records)
     with open(os.path.join(args.out, "clock_insertion.rst"), "w") as out:
-        out.write(f"Clock insertion from the pin\n\n{insertion_table}\nPorts\n\n{port_table}\n"
-                  f"Parasitics: {'; '.join(sources)}.\n")
+        out.write(f"{insertion_table}\n{port_table}\nParasitics: {'; '.join(sources)}.\n")
     print(f"clock insertion: {len(rows)} sink groups and {len(table)} port figures at {len(corners)} corners, in "
           f"{os.path.join(args.out, 'clock_insertion.rst')}")
     return 0

@@ -54,11 +54,13 @@ def read_ports(path):
     return pins, bonded
 
 
-def list_table(header, rows):
-    lines = [".. list-table::", "   :header-rows: 1", ""]
-    for row in [header] + rows:
-        for index, cell in enumerate(row):
-            lines.append(f"   {'*' if index == 0 else ' '} - {cell}".rstrip())
+# a simple table, one line a pad, which reads better than a list table at this length
+def simple_table(header, rows):
+    widths = [max(len(row[index]) for row in [header] + rows) for index in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
+    lines.append(rule)
     return "\n".join(lines) + "\n"
 
 
@@ -130,7 +132,8 @@ def main():
         writer.writerow(["number", "position", "port", "pad_cell", "direction", "drive", "x_um", "y_um"])
         writer.writerows([[cell.strip("`") for cell in row] for row in table])
     with open(os.path.join(args.out, "pads.rst"), "w") as out:
-        out.write(list_table(["No.", "Place", "Pin", "Pad cell", "Direction", "Drive", "x (um)", "y (um)"], table))
+        out.write(simple_table(["No.", "Place", "Pin", "Pad cell", "Direction", "Drive", "x (um)", "y (um)"],
+                               table))
     print(f"pad list: {len(rows)} pads round a die of {(layout.die[2] - layout.die[0]) / scale:.0f} x "
           f"{(layout.die[3] - layout.die[1]) / scale:.0f} um, in {os.path.join(args.out, 'pads.rst')}")
     return 0
