@@ -28,14 +28,98 @@ Supplies and pads
      - 3.3 V
      - supplies the pad drivers and receivers
 
-The core draws about 125 mA (150 mW) at the peak workload, an estimate from
-the placed design, so each core supply pad carries about 25 mA. The static
-drop of the core grid is specified for that current with the pads on the
-north and east edges only, so no pad may be left unbonded. Every signal pad is
-a plain 3.3 V input (``sg13g2_IOPadIn``) or a 16 mA output
+The core grid was sized for 150 mW (125 mA), a vectorless estimate of the
+placed design, which puts about 25 mA on each core supply pad. The sign-off's
+power analysis of the testbench's peak workload on the final database gives
+56.6 mW and a static drop of 0.351 %. The drop is specified with the pads on
+the north and east edges only, so no pad may be left unbonded. Every signal pad
+is a plain 3.3 V input (``sg13g2_IOPadIn``) or a 16 mA output
 (``sg13g2_IOPadOut16mA``). The outputs are timed into 10 pF, so board traces
 and loads on ``permit_a``, ``permit_b``, ``irq`` and ``spi_miso`` must stay
 within that.
+
+The 69 pads are listed below in order round the die, clockwise from the
+south-west corner, with the centre of each 70 um bond pad measured from the
+lower left corner of the die, which is 2,749 um square. A place counts from
+the south end of the west edge (W), the west end of the north edge (N), the
+north end of the east edge (E) and the west end of the south edge (S), as in
+the Outwash-BLM specification (Pads). The bond pads stand at a pitch of
+104 um on the west and south edges, 136 um on the north edge and 145 um on the
+east edge. ``make pad-list`` writes the table from the final database.
+
+===  =====  =================  ===================  ===========  =====  ======  ======
+No.  Place  Pin                Pad cell             Direction    Drive  x (um)  y (um)
+===  =====  =================  ===================  ===========  =====  ======  ======
+1    W01    ``fe_a_data[0]``   sg13g2_IOPadIn       input               105.0   386.0
+2    W02    ``fe_a_data[1]``   sg13g2_IOPadIn       input               105.0   490.0
+3    W03    ``fe_a_data[2]``   sg13g2_IOPadIn       input               105.0   594.0
+4    W04    ``fe_a_data[3]``   sg13g2_IOPadIn       input               105.0   698.0
+5    W05    ``fe_a_data[4]``   sg13g2_IOPadIn       input               105.0   802.0
+6    W06    ``fe_a_data[5]``   sg13g2_IOPadIn       input               105.0   906.0
+7    W07    ``fe_a_data[6]``   sg13g2_IOPadIn       input               105.0   1010.0
+8    W08    ``fe_a_data[7]``   sg13g2_IOPadIn       input               105.0   1114.0
+9    W09    ``fe_a_data[8]``   sg13g2_IOPadIn       input               105.0   1218.0
+10   W10    ``fe_a_frame``     sg13g2_IOPadIn       input               105.0   1322.0
+11   W11    ``fe_a_clk``       sg13g2_IOPadIn       input               105.0   1426.0
+12   W12    ``fe_a_data[9]``   sg13g2_IOPadIn       input               105.0   1530.0
+13   W13    ``fe_a_data[10]``  sg13g2_IOPadIn       input               105.0   1634.0
+14   W14    ``fe_a_data[11]``  sg13g2_IOPadIn       input               105.0   1738.0
+15   W15    ``fe_a_data[12]``  sg13g2_IOPadIn       input               105.0   1842.0
+16   W16    ``fe_a_data[13]``  sg13g2_IOPadIn       input               105.0   1946.0
+17   W17    ``fe_a_data[14]``  sg13g2_IOPadIn       input               105.0   2050.0
+18   W18    ``fe_a_data[15]``  sg13g2_IOPadIn       input               105.0   2154.0
+19   W19    ``fe_a_data[16]``  sg13g2_IOPadIn       input               105.0   2258.0
+20   W20    ``fe_a_data[17]``  sg13g2_IOPadIn       input               105.0   2362.0
+21   N01    ``test_mode``      sg13g2_IOPadIn       input               422.0   2644.0
+22   N02    ``scan_en``        sg13g2_IOPadIn       input               558.0   2644.0
+23   N03    ``scan_in[0]``     sg13g2_IOPadIn       input               694.0   2644.0
+24   N04    ``scan_in[1]``     sg13g2_IOPadIn       input               830.0   2644.0
+25   N05    ``IOVSS``          sg13g2_IOPadIOVss    I/O ground          966.0   2644.0
+26   N06    ``VDD``            sg13g2_IOPadVdd      core supply         1102.0  2644.0
+27   N07    ``VSS``            sg13g2_IOPadVss      core ground         1238.0  2644.0
+28   N08    ``rst_n``          sg13g2_IOPadIn       input               1374.0  2644.0
+29   N09    ``spi_cs_n``       sg13g2_IOPadIn       input               1510.0  2644.0
+30   N10    ``spi_sclk``       sg13g2_IOPadIn       input               1646.0  2644.0
+31   N11    ``spi_mosi``       sg13g2_IOPadIn       input               1782.0  2644.0
+32   N12    ``spi_miso``       sg13g2_IOPadOut16mA  output       16 mA  1918.0  2644.0
+33   N13    ``VDD``            sg13g2_IOPadVdd      core supply         2054.0  2644.0
+34   N14    ``VSS``            sg13g2_IOPadVss      core ground         2190.0  2644.0
+35   N15    ``clk``            sg13g2_IOPadIn       input               2326.0  2644.0
+36   E01    ``VDD``            sg13g2_IOPadVdd      core supply         2644.0  2317.0
+37   E02    ``VSS``            sg13g2_IOPadVss      core ground         2644.0  2172.0
+38   E03    ``permit_a``       sg13g2_IOPadOut16mA  output       16 mA  2644.0  2027.0
+39   E04    ``permit_b``       sg13g2_IOPadOut16mA  output       16 mA  2644.0  1882.0
+40   E05    ``irq``            sg13g2_IOPadOut16mA  output       16 mA  2644.0  1737.0
+41   E06    ``VDD``            sg13g2_IOPadVdd      core supply         2644.0  1592.0
+42   E07    ``VSS``            sg13g2_IOPadVss      core ground         2644.0  1447.0
+43   E08    ``IOVDD``          sg13g2_IOPadIOVdd    I/O supply          2644.0  1302.0
+44   E09    ``IOVSS``          sg13g2_IOPadIOVss    I/O ground          2644.0  1157.0
+45   E10    ``IOVDD``          sg13g2_IOPadIOVdd    I/O supply          2644.0  1012.0
+46   E11    ``scan_out[0]``    sg13g2_IOPadOut16mA  output       16 mA  2644.0  867.0
+47   E12    ``scan_out[1]``    sg13g2_IOPadOut16mA  output       16 mA  2644.0  722.0
+48   E13    ``VDD``            sg13g2_IOPadVdd      core supply         2644.0  577.0
+49   E14    ``VSS``            sg13g2_IOPadVss      core ground         2644.0  432.0
+50   S20    ``fe_b_data[17]``  sg13g2_IOPadIn       input               2362.0  105.0
+51   S19    ``fe_b_data[16]``  sg13g2_IOPadIn       input               2258.0  105.0
+52   S18    ``fe_b_data[15]``  sg13g2_IOPadIn       input               2154.0  105.0
+53   S17    ``fe_b_data[14]``  sg13g2_IOPadIn       input               2050.0  105.0
+54   S16    ``fe_b_data[13]``  sg13g2_IOPadIn       input               1946.0  105.0
+55   S15    ``fe_b_data[12]``  sg13g2_IOPadIn       input               1842.0  105.0
+56   S14    ``fe_b_data[11]``  sg13g2_IOPadIn       input               1738.0  105.0
+57   S13    ``fe_b_data[10]``  sg13g2_IOPadIn       input               1634.0  105.0
+58   S12    ``fe_b_data[9]``   sg13g2_IOPadIn       input               1530.0  105.0
+59   S11    ``fe_b_clk``       sg13g2_IOPadIn       input               1426.0  105.0
+60   S10    ``fe_b_frame``     sg13g2_IOPadIn       input               1322.0  105.0
+61   S09    ``fe_b_data[8]``   sg13g2_IOPadIn       input               1218.0  105.0
+62   S08    ``fe_b_data[7]``   sg13g2_IOPadIn       input               1114.0  105.0
+63   S07    ``fe_b_data[6]``   sg13g2_IOPadIn       input               1010.0  105.0
+64   S06    ``fe_b_data[5]``   sg13g2_IOPadIn       input               906.0   105.0
+65   S05    ``fe_b_data[4]``   sg13g2_IOPadIn       input               802.0   105.0
+66   S04    ``fe_b_data[3]``   sg13g2_IOPadIn       input               698.0   105.0
+67   S03    ``fe_b_data[2]``   sg13g2_IOPadIn       input               594.0   105.0
+68   S02    ``fe_b_data[1]``   sg13g2_IOPadIn       input               490.0   105.0
+69   S01    ``fe_b_data[0]``   sg13g2_IOPadIn       input               386.0   105.0
+===  =====  =================  ===================  ===========  =====  ======  ======
 
 Board requirements
 ------------------
@@ -83,22 +167,314 @@ ends in a FIFO underflow or overflow, which is a link error. The setup
 uncertainty of 250 ps in the constraints covers the jitter of ``clk``.
 
 The forwarded clocks ``fe_a_clk`` and ``fe_b_clk`` run at the bunch frequency
-with a 50 % duty cycle, since data is captured on both edges. Data and frame
-must change between 1.0 ns and 5.0 ns after each edge at the chip's pins. The
-two groups must keep their frame strobes within 4 slots of each other. The
+with a 50 % duty cycle, since data is captured on both edges (see Port timing
+for the data). The two groups must keep their frame strobes within 4 slots of each other. The
 frame strobe is high in the first slot of every turn, and the turn length in
 TURN_LENGTH must match the machine.
 
 ``spi_sclk`` runs at up to 10 MHz in mode 0 and only during frames.
 
+Clock insertion
+---------------
+
+The insertion delay of every clock was measured on the final database by the
+static timer, with the parasitics that the sign-off extracted from the same
+database, one corner in each session. Each figure runs from the edge at the
+chip's pin to the clock pin of a register or memory, with the constraints'
+5 % late derate on every cell and wire. It includes the input pad, which takes
+0.13 to 0.20 ns on a rising edge and 0.80 to 0.86 ns on a falling edge at the
+slow corner, and leaves out the board's driver. A register behind an odd
+number of inversions counts from the falling edge at the pin. These are the
+falling-edge capture registers of the front-end groups, the SPI reset-hold
+flop, and in the ``scan`` mode the same capture registers on ``clk``.
+``spi_cs_n`` clocks only the reset-hold flop, through which the SPI domain
+leaves reset. ``make clock-insertion`` writes this table and the measured
+port timing below.
+
+.. list-table:: Clock insertion from the pin
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Edge at the pin
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - ``clk``
+     - 8,730 register clock pins
+     - rising
+     - 2.44 to 2.85
+     - 1.55 to 1.84
+     - 1.05 to 1.27
+   * - ``clk``
+     - 12 memory clock pins
+     - rising
+     - 2.34 to 2.51
+     - 1.49 to 1.60
+     - 1.03 to 1.10
+   * - ``fe_a_clk``
+     - 638 register clock pins
+     - rising
+     - 1.61 to 1.71
+     - 1.00 to 1.08
+     - 0.66 to 0.72
+   * - ``fe_a_clk``
+     - 19 register clock pins
+     - falling
+     - 1.93 to 1.94
+     - 1.21 to 1.22
+     - 0.78 to 0.80
+   * - ``fe_b_clk``
+     - 638 register clock pins
+     - rising
+     - 1.32 to 1.41
+     - 0.82 to 0.88
+     - 0.53 to 0.57
+   * - ``fe_b_clk``
+     - 18 register clock pins
+     - falling
+     - 1.87 to 1.88
+     - 1.17
+     - 0.75 to 0.76
+   * - ``spi_sclk``
+     - 81 register clock pins
+     - rising
+     - 0.98 to 1.00
+     - 0.62 to 0.63
+     - 0.40 to 0.41
+   * - ``spi_cs_n``
+     - 1 register clock pin
+     - falling
+     - 1.45
+     - 0.92
+     - 0.60
+   * - ``clk`` (scan)
+     - 10,087 register clock pins
+     - rising
+     - 2.44 to 2.92
+     - 1.55 to 1.87
+     - 1.05 to 1.28
+   * - ``clk`` (scan)
+     - 12 memory clock pins
+     - rising
+     - 2.34 to 2.51
+     - 1.49 to 1.60
+     - 1.03 to 1.10
+   * - ``clk`` (scan)
+     - 37 register clock pins
+     - falling
+     - 3.19 to 3.22
+     - 2.04 to 2.06
+     - 1.37 to 1.39
+
+The specification limits the insertion of ``clk`` to 3.5 ns from the clock
+pad and its skew to 0.6 ns. Counted from the pad's core-side pin, as the
+specification counts them, the extracted database gives 2.69 ns and a skew of
+0.51 ns at the slow corner.
+
+Port timing
+-----------
+
+The board must meet the timing below at the chip's pins. It is the timing of
+the constraints of each mode, to which the sign-off holds the layout, and of
+the Outwash-BLM interface (Pins, Front-end link, SPI). The constraints model
+every board driver as the kit's ``sg13g2_buf_4`` and every output load as
+10 pF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Requirement at the pins
+   * - ``clk``
+     - 8.316 ns (120.24 MHz), see Clocks
+   * - ``fe_a_clk``, ``fe_b_clk``
+     - 24.95 ns (40.08 MHz), 50 % duty cycle
+   * - ``fe_a_data[17:0]``, ``fe_a_frame``, ``fe_b_data[17:0]``,
+       ``fe_b_frame``
+     - change 1.0 to 5.0 ns after each edge of the group's forwarded clock
+   * - ``spi_sclk``
+     - at most 10 MHz, 50 % duty cycle, low between frames
+   * - ``spi_mosi``, ``spi_cs_n``
+     - change 0 to 45 ns after the falling edge of ``spi_sclk``, so at least
+       5 ns before the next rising edge; ``spi_cs_n`` falls at least 50 ns
+       before the first rising edge of a frame and stays high for at least
+       100 ns between frames
+   * - ``spi_miso``
+     - valid 55 ns after the rising edge of ``spi_sclk`` that launches it, and
+       sampled by the controller at the next rising edge
+   * - ``permit_a``, ``permit_b``, ``irq``
+     - valid within 12 ns of the rising edge of ``clk`` at its pin
+   * - ``rst_n``
+     - asynchronous, low for at least 100 ns (see Reset)
+   * - ``test_mode``
+     - static, changed only while every clock input is stopped low
+   * - every other input in the ``scan`` mode
+     - changes 0 to 10 ns after the rising edge of ``clk``, at 20 MHz
+   * - every output in the ``scan`` mode
+     - valid from 40 ns after the rising edge of ``clk`` that launches it
+       until the next rising edge
+
+The final database meets these requirements with the margins below, measured
+in the same sessions as the clock insertion. An input's figure is its worst
+slack against the requirement above. An output's figure is its delay from the
+edge at its clock's pin to the output pin into 10 pF, latest and earliest. The
+controller therefore sees ``spi_miso`` at most 7.90 ns after the launching
+edge, against 55 ns, and the interlock sees the permits 2.61 to 8.01 ns after
+the edge of ``clk``, against 12 ns.
+
+.. list-table:: Port timing
+   :header-rows: 1
+
+   * - Pins
+     - Clock
+     - Figure
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - ``fe_a_data[17:0]``, ``fe_a_frame``
+     - ``fe_a_clk``
+     - setup slack
+     - 2.79
+     - 4.46
+     - 5.38
+   * - ``fe_a_data[17:0]``, ``fe_a_frame``
+     - ``fe_a_clk``
+     - hold slack
+     - 0.74
+     - 0.81
+     - 0.88
+   * - ``fe_b_data[17:0]``, ``fe_b_frame``
+     - ``fe_b_clk``
+     - setup slack
+     - 2.75
+     - 4.43
+     - 5.35
+   * - ``fe_b_data[17:0]``, ``fe_b_frame``
+     - ``fe_b_clk``
+     - hold slack
+     - 0.38
+     - 0.60
+     - 0.74
+   * - ``rst_n``
+     - none
+     - slack to the synchronizers
+     - 0.65
+     - 3.52
+     - 5.08
+   * - ``spi_cs_n``, ``spi_mosi``
+     - ``spi_sclk``
+     - setup slack
+     - 1.13
+     - 2.49
+     - 3.26
+   * - ``spi_cs_n``, ``spi_mosi``
+     - ``spi_sclk``
+     - hold slack
+     - 50.74
+     - 50.44
+     - 50.27
+   * - ``irq``, ``permit_a``, ``permit_b``
+     - ``clk``
+     - latest output
+     - 8.01
+     - 4.94
+     - 3.38
+   * - ``irq``, ``permit_a``, ``permit_b``
+     - ``clk``
+     - earliest output
+     - 6.67
+     - 3.93
+     - 2.61
+   * - ``spi_miso``
+     - ``spi_sclk``
+     - latest output
+     - 7.90
+     - 4.80
+     - 3.20
+   * - ``spi_miso``
+     - ``spi_sclk``
+     - earliest output
+     - 5.91
+     - 3.40
+     - 2.22
+   * - ``fe_a_data[17:0]``, ``fe_a_frame``, ``fe_b_data[17:0]``,
+       ``fe_b_frame``, ``rst_n``, ``scan_en``, ``scan_in[1:0]``, ``spi_mosi``
+     - ``clk`` (scan)
+     - setup slack
+     - 7.39
+     - 10.19
+     - 11.70
+   * - ``fe_a_data[17:0]``, ``fe_a_frame``, ``fe_b_data[17:0]``,
+       ``fe_b_frame``, ``rst_n``, ``scan_en``, ``scan_in[1:0]``, ``spi_mosi``
+     - ``clk`` (scan)
+     - hold slack
+     - 0.22
+     - 0.07
+     - 0.02
+   * - ``irq``, ``permit_a``, ``permit_b``, ``scan_out[1:0]``, ``spi_miso``
+     - ``clk`` (scan)
+     - latest output
+     - 10.35
+     - 6.34
+     - 4.24
+   * - ``irq``, ``permit_a``, ``permit_b``, ``scan_out[1:0]``, ``spi_miso``
+     - ``clk`` (scan)
+     - earliest output
+     - 6.67
+     - 3.93
+     - 2.61
+
 Reset
 -----
 
-``rst_n`` must be held low for at least 100 ns. No clock needs to run while it
-is low. After its release the core leaves reset within three ``clk`` edges and
-runs a clear pass of 292 cycles (2.4 us), during which the lanes hold and both
-permits stay low. The first SPI frame must start at least 100 ns after
-``rst_n`` rises. The threshold memories are not cleared by a reset.
+Every reset is asserted asynchronously, so no clock needs to run while it is
+held, and each domain leaves reset in step with its own clock. The resets and
+their minimum lengths are those of the Outwash-BLM interface (Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+     - Released
+   * - ``rst_n`` low
+     - 100 ns
+     - every register of every domain, the threshold cache and both FIFOs
+     - at the 2nd or 3rd edge of ``clk``, ``fe_a_clk`` and ``fe_b_clk`` after
+       ``rst_n`` rises, and the SPI domain at the next falling edge of
+       ``spi_cs_n``
+   * - CONTROL.FE_RESET_A or FE_RESET_B set
+     - one SPI frame, since one write sets the bit and the next clears it
+     - capture and FIFO of that group in both clock domains
+     - at the 2nd or 3rd edge of each clock after the clearing write takes
+       effect
+   * - ``spi_cs_n`` high
+     - 100 ns
+     - the SPI shifter, its bit counter and ``spi_miso``
+     - at the falling edge of ``spi_cs_n``
+
+At power-up the board takes these steps.
+
+1. Hold ``rst_n`` low while the supplies come up, and for at least 100 ns
+   after they are stable.
+2. Start ``clk`` and the forwarded clocks if they do not run yet, and release
+   ``rst_n``.
+3. A clear pass starts at the 3rd or 4th edge of ``clk`` after ``rst_n``
+   rises and runs for 292 cycles (2.4 us), while the lanes hold and both
+   permits stay low. STATUS.CLEAR_DONE is set at the 296th or 297th edge.
+4. The first SPI frame may start 100 ns after ``rst_n`` rises, and is then
+   received whole.
+5. The front end may send throughout. A slot word whose first half is sampled
+   at the 4th rising edge of its forwarded clock after ``rst_n`` rises is
+   written into its FIFO, as is every later word. The lanes drain, align on
+   the next pair of frame words after the clear pass and enter run.
+6. The software start-up below follows.
+
+In test mode the reset synchronizers are bypassed, so ``rst_n`` acts on every
+register directly. It is applied there with the clocks stopped, also for at
+least 100 ns. The threshold memories are not cleared by any reset.
 
 Software start-up
 -----------------
@@ -128,24 +504,6 @@ thresholds shortly after. A reload removes no permit by itself. A permit falls
 only if a window is over its new threshold, and arming is refused while the
 reload runs.
 
-Memory BIST
------------
-
-BIST removes both permits, so it runs only when the beam does not need this
-monitor, for example at start-up before step 3 above.
-
-1. Write 1 to BIST.
-2. Poll BIST (or wait for STATUS.BIST_DONE) until bit 1 (done) is set. BIST
-   takes about 43 us, and a clear pass of 2.4 us follows.
-3. Read BIST bit 2 (pass) and bits 25 to 16 (one fail bit per memory).
-4. BIST leaves every memory at zero, the threshold tables included, while the
-   threshold cache keeps its old values. Repeat steps 3 to 8 of the start-up.
-
-An ENERGY write during BIST reloads the cache from the zeroed memories when
-BIST ends, so every unmasked window is then over threshold until the tables
-are written and ENERGY is written again. Threshold and memory accesses during
-BIST return 0 and write nothing.
-
 After a link error
 ------------------
 
@@ -168,6 +526,222 @@ slots apart or that one group sends no frame strobe, and GROUP_RESET is set in
 every cycle while a FE_RESET bit is set. If ``clk`` stops while the forwarded
 clocks run, each FIFO overflows within 18 slots and clears the permit of its
 own group without a clock.
+
+Test
+----
+
+Test mode
+~~~~~~~~~
+
+``test_mode`` may change only while every clock input (``clk``, ``fe_a_clk``,
+``fe_b_clk`` and ``spi_sclk``) is stopped low. To enter test mode, stop the
+clocks low, raise ``test_mode`` and start ``clk``. The way back takes the same
+steps, and the chip goes on from the state that it holds, with no reset
+needed. While ``test_mode`` is high:
+
+- every clock root is switched to ``clk``, so the forwarded-clock and SPI
+  domains run on ``clk``, and the falling-edge capture registers of the
+  front-end groups on its falling edge;
+- ``rst_n`` acts on every register directly and FE_RESET has no effect;
+- the clock gates are opened by ``scan_en``;
+- a FIFO overflow no longer clears the permits;
+- ``scan_out[i]`` shows the tail of chain ``i`` (it is low while
+  ``test_mode`` is low).
+
+Scan
+~~~~
+
+Every flop whose clock comes from the ``clk`` pad or from a test clock
+multiplexer is a scan flop, 9,971 in all, stitched into two chains. The SPI
+reset-hold flop and the 149 spare flops are in no chain. Each chain starts
+with its falling-edge segments, and a lockup latch stands between two
+segments of the same edge (Outwash-BLM specification, Scan chains), so every
+chain shifts by exactly its length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Input
+     - Output
+     - Flops
+     - Segments
+     - Lockup latches
+   * - 0
+     - ``scan_in[0]`` (N03)
+     - ``scan_out[0]`` (E11)
+     - 5,008
+     - 3
+     - 2
+   * - 1
+     - ``scan_in[1]`` (N04)
+     - ``scan_out[1]`` (E12)
+     - 4,963
+     - 4
+     - 2
+
+To shift, hold ``scan_en`` high and run ``clk`` at up to 20 MHz, the
+frequency of the ``scan`` constraints. Each rising edge shifts both chains by
+one flop, so a load or an unload takes 5,008 cycles, 250.4 us at 20 MHz. The
+tester changes ``scan_in`` and ``scan_en`` 0 to 10 ns after the rising edge of
+``clk`` (see Port timing). The final database gives ``scan_out`` 9.74 to
+10.35 ns after that edge at the slow corner and holds it for at least 3.06 ns
+at the fast corner. The tightest hold margin of the ``scan`` mode, 0.02 ns at
+the fast corner, is on the front-end data inputs, so the tester should not
+change them at the rising edge itself.
+
+To capture, hold ``scan_en`` low and give one or more periods of ``clk``. The
+registers capture on its rising edge and the 37 falling-edge capture registers
+of the front-end groups on its falling edge. The clock gates then follow their
+functional enables. The memories are clocked by ``clk`` too but are in no
+chain, and are tested by the memory BIST below.
+
+Memory BIST
+~~~~~~~~~~~
+
+Memory BIST runs March C- on all ten memories in the functional mode, started
+over SPI. It removes both permits, so it runs only when the beam does not need
+this monitor, for example at start-up before step 3 of the software start-up.
+
+1. Write 1 to BIST (START).
+2. Poll BIST until bit 1 (done) is set, or wait for STATUS.BIST_DONE, which
+   raises ``irq`` when bit 15 of IRQ_ENABLE is set. From the edge at which
+   the write takes effect, BIST takes 5,163 core cycles (42.9 us) when the
+   memories are idle, and a clear pass of 292 cycles (2.4 us) follows, 45.4 us
+   in all.
+3. Read the result bits of BIST below.
+4. BIST leaves every memory at zero, the threshold tables included, while the
+   threshold cache keeps its old values. Repeat steps 3 to 8 of the start-up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - BIST bit
+     - Read as 1 when
+   * - 0
+     - BIST is running
+   * - 1
+     - BIST is done (cleared by the next START)
+   * - 2
+     - no memory failed (cleared by the next START)
+   * - 16 to 21
+     - ``u_hist[0]`` to ``u_hist[5]``, the channel memories, failed
+   * - 22, 23
+     - ``u_thr[0]``, ``u_thr[1]``, the threshold memories, failed
+   * - 24, 25
+     - ``u_casc[0]``, ``u_casc[1]``, the cascade memories, failed
+
+The fail bits are cleared when the next BIST starts and by ``rst_n``. An
+ENERGY write during BIST reloads the cache from the zeroed memories when BIST
+ends, so every unmasked window is then over threshold until the tables are
+written and ENERGY is written again. Threshold and memory accesses during BIST
+return 0 and write nothing.
+
+Metal-only changes
+------------------
+
+The layout holds 149 groups of spare cells on a 160 um grid, so that every
+standard cell lies within 200 um of one (172.1 um at most). Each group holds
+a ``sg13g2_dfrbp_1`` on the core clock with its reset tied inactive, a NAND2,
+a NOR2, a MUX2, two inverters, two buffers and three tie cells, and every
+input is tied. The spare-cell map of the hand-off views lists every spare cell
+with its group, role, instance, cell, place and orientation. The roles are
+``flop``, ``nand``, ``nor``, ``mux``, ``inv_0``, ``inv_1``, ``buf_0``,
+``buf_1``, ``tie_high``, ``tie_low_0`` and ``tie_low_1``. A logic change
+that must leave the base layers as they are is made on the frozen database in
+these steps.
+
+1. Find the nets to change in the final netlist, and the spare groups nearest
+   to them in the map.
+2. Take each needed input off its tie cell and connect it to its new net. No
+   cell is added, removed, moved or resized. The spare cells are marked
+   dont_touch, and the mark is lifted only while a pin is reconnected.
+3. Reset a new register from the leaf of the right reset tree nearest to it
+   that still has a load to spare under the kit's fanout limit of 8. Keep the
+   logic of the two permits in separate groups, so that they share no gate.
+4. Route again only the touched nets, and make the GDS from the new database
+   by the same merge, seal ring and fill as the frozen one.
+5. Compare every base layer with the frozen GDS by XOR, and run the change's
+   own sign-off configuration, whose frozen table keeps the ports, pins,
+   outline, placement, clock tree and every layer below Metal1.
+
+The metal-only ECO of the Outwash-BLM specification (Metal-only ECO) is the
+worked example. It adds CONTROL[2], which forces both permits low, and
+``make eco-layout`` builds it from the frozen database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare cells
+     - Group
+     - Use
+   * - ``flop`` (``sg13g2_dfrbp_1``), ``mux``
+     - ``spare_7_6``, nearest to CONTROL
+     - the CONTROL[2] register and its hold multiplexer, selected by the
+       write strobe of CONTROL
+   * - ``buf_1`` (``sg13g2_buf_2``), ``mux``
+     - ``spare_10_11``, nearest to the register of ``permit_a``
+     - next state of ``permit_a`` forced to 0
+   * - ``buf_1`` (``sg13g2_buf_2``), ``mux``
+     - ``spare_9_11``, nearest to the register of ``permit_b``
+     - next state of ``permit_b`` forced to 0
+
+The change routes 18 nets again and leaves every base layer identical to the
+frozen GDS, and its sign-off finds no cell added, removed, moved or resized.
+Its register takes its reset from a leaf of the register file's reset tree,
+which then drives 8 loads. A further change on top of the ECO must leave these
+six cells alone and take the next nearest groups.
+
+Known limitations
+-----------------
+
+The design is not signed off. The items below stand as of the frozen layout
+and its metal-only ECO. Each is a pending item of the sign-off or a miss that
+the project's records list, and each row can be removed or changed on its
+own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - State
+     - Recorded in
+   * - mutant score, design and ECO
+     - 24 of 30 mutants caught over all modules against at least 26, and 20 of
+       20 in control logic. The six survivors change nothing at the pins by
+       argument, which no proof has settled: a scan-out gate input tied low in
+       the RTL, the test-mode reset bypasses of the ``fe_a`` and SPI domains, a
+       drain compare that the drain counter's reset makes redundant, a cascade
+       bound rewritten before it is read, and BIST reads of ``u_thr[1]`` that
+       write the value they expect.
+     - pending in the sign-off of the design and of the ECO
+   * - extra DRC rules
+     - The kit's extra DRC rules are left out of the sign-off runs, as its
+       release bars leave them out for a block of over 10,000 cells.
+     - the project's status, Open items
+   * - RTL simulation from a random state
+     - The lane's port assertions are evaluated at every clock edge while
+       reset is high, so an RTL simulation that starts from random register
+       values and clocks before asserting reset reports them. Every run of the
+       project asserts reset first.
+     - the project's status, Open items
+   * - ECO wiring
+     - The sign-off counts 21 nets whose wiring differs from the frozen
+       layout. The ECO routes 18 again, and the other three were not
+       examined.
+     - run record Metal-only ECO
+   * - clock check on estimates
+     - The project's clock check reads parasitics estimated from the
+       placement, and reports an insertion of 2.61 ns and a skew of 0.42 ns
+       for ``clk`` at the slow corner. With the sign-off's extracted
+       parasitics they are 2.69 ns and 0.51 ns (see Clock insertion), within
+       the limits of 3.5 ns and 0.6 ns.
+     - this document, Clock insertion
+   * - scan test time
+     - The chains hold 5,008 and 4,963 flops against the 4,000 planned, so one
+       load takes 250 us at 20 MHz. The two scan pads fix the chain count,
+       and the test time is accepted.
+     - Outwash-BLM design review, S9
 
 Hand-off views
 --------------
