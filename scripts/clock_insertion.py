@@ -6,6 +6,7 @@ import re
 import shlex
 import subprocess
 import sys
+import textwrap
 from collections import defaultdict
 
 EDGES = {"rise": "rising", "fall": "falling"}
@@ -69,7 +70,8 @@ def list_table(title, header, rows):
     lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
     for row in [header] + rows:
         for index, cell in enumerate(row):
-            lines.append(f"   {'*' if index == 0 else ' '} - {cell}".rstrip())
+            lines += textwrap.wrap(cell, 79, initial_indent=f"   {'*' if index == 0 else ' '} - ",
+                                   subsequent_indent="       ", break_on_hyphens=False) or ["     -"]
     return "\n".join(lines) + "\n"
 
 
