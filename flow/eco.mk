@@ -43,7 +43,30 @@ $(ECO_PNR)/7_final.odb $(ECO_PNR)/7_final.def $(ECO_PNR)/7_final.v $(ECO_PNR)/7_
 $(ECO_PNR)/7_final.gds: $(ECO_PNR)/7_final.def
 	$(MAKE) -C $(ECO_SRC) -o build/pnr/7_final.def -o build/pnr/7_final.sha build/pnr/7_final.gds
 
-eco-layout: $(ECO_PNR)/7_final.gds
+# the ECO's GDS and netlists beside the main views, and its base-layer XOR result as a view whose
+# header names the last change to the ECO's sources and the ECO's run record
+ECO_VIEWS_DIR := $(VIEWS_DIR)/eco
+ECO_COMMIT = $(shell git -c core.abbrev=7 log -1 --format=%h -- $(LAYOUT_SOURCES) $(ECO_PATCH) \
+  flow/eco_permit_force.tcl 2>/dev/null)
+ECO_RUN := 07-metal-eco
+
+$(ECO_VIEWS_DIR)/$(TOP).gds: $(ECO_PNR)/7_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_VIEWS_DIR)/$(TOP).v: $(ECO_PNR)/7_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_VIEWS_DIR)/$(TOP)_lvs.v: $(ECO_PNR)/7_final_lvs.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+eco-layout: $(ECO_PNR)/7_final.gds $(addprefix $(ECO_VIEWS_DIR)/,$(TOP).gds $(TOP).v $(TOP)_lvs.v)
+
+$(ECO_VIEWS_DIR)/$(TOP)_xor.txt: check-eco-xor scripts/view_header.py
+	python3 scripts/view_header.py --generator scripts/xor_base.py --commit '$(ECO_COMMIT)' --run '$(ECO_RUN)' \
+	  $(CHECKS_DIR)/eco_xor.txt $@
 
 # picture of the ECO's wiring, from the CONTROL register's corner to the permit registers
 $(ECO_PNR)/eco.png: $(ECO_PNR)/7_final.def scripts/eco_picture.tcl
@@ -57,7 +80,9 @@ eco-picture: $(ECO_PNR)/eco.png
 eco-synth: $(ECO_SRC)/.patched
 	$(MAKE) -C $(ECO_SRC) synth
 
-eco-signoff: eco-layout eco-synth check-eco-xor check-eco-permits
-	cd $(ECO_SRC) && signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff
+# The ECO's configuration takes the main one's committed views, which it compares with the main build's.
+eco-signoff: views eco-layout eco-synth check-eco-xor check-eco-permits $(ECO_VIEWS_DIR)/$(TOP)_xor.txt
+	cd $(ECO_SRC) && signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) -D views=$(abspath $(VIEWS_DIR)) \
+	  --out build/signoff
 
 .PHONY: eco-source eco-layout eco-picture eco-synth eco-signoff

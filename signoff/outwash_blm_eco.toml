@@ -4,6 +4,12 @@ name = "outwash_blm_eco"
 # The metal-only ECO adds CONTROL[2], which forces both permits low, from spare cells. It is run in the
 # patched copy of the project, where build/ holds the ECO layout and build/frozen the frozen one.
 
+# the base-layer XOR result against the frozen GDS, equal to the one that check-eco-xor has just written
+
+[[rebuilt]]
+committed = "views/eco/outwash_blm_xor.txt"
+built = "$views/eco/outwash_blm_xor.txt"
+
 [frozen]
 start = "build/frozen/7_final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
