@@ -86,3 +86,17 @@ eco-signoff: views eco-layout eco-synth check-eco-xor check-eco-permits $(ECO_VI
 	  --out build/signoff
 
 .PHONY: eco-source eco-layout eco-picture eco-synth eco-signoff
+
+# the project's own checks on the ECO layout and netlist, run in the copy on its build folder, whose
+# layout views the ECO stage made and its flow must not remake
+ECO_KEEP := $(foreach view,odb def v gds sha,-o build/pnr/7_final.$(view))
+
+eco-checks: eco-layout eco-nets
+	$(MAKE) -C $(ECO_SRC) $(ECO_KEEP) -k checks
+
+# nets whose wiring the ECO changed: those it reconnected, and neighbours that the router moved
+eco-nets: $(FINAL).def $(ECO_PNR)/7_final.def
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/eco_nets.py --frozen $(FINAL).def --eco $(ECO_PNR)/7_final.def --report $(CHECKS_DIR)/eco_nets.tsv
+
+.PHONY: eco-checks eco-nets
