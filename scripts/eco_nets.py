@@ -77,7 +77,7 @@ def main():
     summary = ", ".join(f"{count} {kind}" for kind, count in sorted(counts.items()))
     print(f"eco nets: {len(rows)} nets differ ({summary or 'none'}); see {args.report}")
     for row in rows:
-        if row[2] != "connection":
+        if row[2] == "wiring only":
             print(f"eco nets: {row[1]} ({row[0].lower()}): {row[2]}, pins {row[3]}")
 
 
