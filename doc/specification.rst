@@ -885,8 +885,8 @@ that only buffers land there. The current core has no such gap.
 
 The two permit registers are to be placed at least 50 um apart, so that one
 defect cannot reach both. Placement keeps the gates in front of them
-(about 50 a permit) as synthesized. The current placement does not yet hold the
-registers apart.
+(about 50 a permit) as synthesized. On the final database the two registers
+stand 56.7 um apart, with no gate in both cones (``check-permits``).
 
 Clock tree
 ----------
@@ -904,10 +904,11 @@ are taken off the tree and driven through short buffer chains sized to arrive
 0.15 ns before the median register, which helps the memory read paths. With
 placement parasitics, the built tree puts the registers at 2.55 to 2.90 ns
 from the pad at the slow corner, a skew of 0.35 ns. These are estimates before
-routing. On the extracted final database the project's clock script, which
-counts from the clock pad's core pin, measures an insertion of 2.61 ns and a
-skew of 0.42 ns at the slow corner, and 1.22 ns and 0.20 ns at the fast one,
-for the registers and memory clock pins of ``clk``.
+routing. On the final database, with the parasitics extracted for the
+hand-off views at each corner, the project's clock script (``check-clock``),
+which counts from the clock pad's core pin, measures an insertion of 2.55 ns
+and a skew of 0.44 ns at the slow corner, and 1.11 ns and 0.19 ns at the fast
+one, for the registers and memory clock pins of ``clk``.
 
 Power grid
 ----------

@@ -24,7 +24,7 @@ def clock_slew_limit(sdc_files, clock):
     return limit
 
 
-def run_corner(args, corner, libs, mode, sdc):
+def run_corner(args, spefs, corner, libs, mode, sdc):
     label = f"{corner}_{mode}"
     result_path = os.path.abspath(os.path.join(args.work, f"{label}.txt"))
     sinks_path = os.path.abspath(os.path.join(args.work, f"{label}_sinks.txt"))
@@ -32,7 +32,8 @@ def run_corner(args, corner, libs, mode, sdc):
         if os.path.exists(path):
             os.remove(path)
     environment = dict(os.environ, CLOCK_LIBS=libs, CLOCK_DB=args.db or "", CLOCK_DEF=args.def_file or "",
-                       CLOCK_LEFS=" ".join(args.lef), CLOCK_SDC=sdc, CLOCK_RC_TCL=args.rc, CLOCK_SPEF=args.spef,
+                       CLOCK_LEFS=" ".join(args.lef), CLOCK_SDC=sdc, CLOCK_RC_TCL=args.rc,
+                       CLOCK_SPEF=spefs.get(corner, ""),
                        CLOCK_PORT=args.port, CLOCK_NAME=args.clock, CLOCK_RESULT=result_path,
                        CLOCK_SINKS=sinks_path)
     log_path = os.path.join(args.work, f"{label}.log")
@@ -66,7 +67,8 @@ def main():
     parser.add_argument("--def", dest="def_file", help="DEF in place of a database, with --lef")
     parser.add_argument("--lef", nargs="*", default=[])
     parser.add_argument("--rc", required=True, help="layer resistance and capacitance for estimates")
-    parser.add_argument("--spef", default="", help="parasitics of the routed design")
+    parser.add_argument("--spef", nargs=2, action="append", default=[], metavar=("CORNER", "SPEF"),
+                        help="parasitics of the routed design at a corner; estimates where none is given")
     parser.add_argument("--clock", default="clk", help="clock name in the SDC")
     parser.add_argument("--port", default="clk", help="port of the clock pad")
     parser.add_argument("--memories", type=int, default=10, help="memories whose clock pins are sinks")
@@ -78,6 +80,15 @@ def main():
 
     os.makedirs(args.work, exist_ok=True)
     skew_modes = args.skew_modes or [args.mode[0][0]]
+    spefs = {}
+    for corner, path in args.spef:
+        if corner not in {name for name, _ in args.corner}:
+            print(f"check-clock: FAIL, parasitics given for an unknown corner {corner}")
+            return 1
+        if not os.path.isfile(path):
+            print(f"check-clock: FAIL, no parasitics file {path}")
+            return 1
+        spefs[corner] = os.path.abspath(path)
     failures = []
     figures = []
     limits = {}
@@ -90,7 +101,7 @@ def main():
     for corner, libs in args.corner:
         for mode, sdc in args.mode:
             label = f"{corner} {mode}"
-            result = run_corner(args, corner, libs, mode, sdc)
+            result = run_corner(args, spefs, corner, libs, mode, sdc)
             if isinstance(result, str):
                 failures.append(f"{label}: {result}")
                 continue
@@ -119,7 +130,9 @@ def main():
                 failures.append(f"{label}: skew {skew:.3f} ns over {args.skew} ns")
 
     slew_limits = ", ".join(f"{mode} {limit} ns" for mode, limit in limits.items() if limit is not None)
-    summary = (f"insertion/skew/slew in ns: {', '.join(figures)}; limits {args.insertion} ns insertion and "
+    parasitics = ", ".join(f"{corner} {'extracted' if corner in spefs else 'estimated'}"
+                           for corner, _ in args.corner)
+    summary = (f"insertion/skew/slew in ns: {', '.join(figures)}; parasitics {parasitics}; limits {args.insertion} ns insertion and "
                f"{args.skew} ns skew in {' and '.join(skew_modes)}, clock-path slew "
                f"{slew_limits or 'not limited by the SDC'}")
     if failures:

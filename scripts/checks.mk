@@ -6,7 +6,6 @@ FINAL_NETLIST ?= $(PLACED_NETLIST)
 FINAL_DEF ?= $(PLACED_DEF)
 FINAL_GDS ?=
 CTS_DB ?= $(PNR_DIR)/4_place.odb
-CTS_SPEF ?=
 
 CHECK_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 CHECK_LAYER_MAP = $(PLATFORM_DIR)/sg13g2.map
@@ -102,9 +101,13 @@ check-eco-xor: $(FINAL_GDS) $(ECO_PNR)/7_final.gds
 check-eco-permits: $(ECO_PNR)/7_final.v $(ECO_PNR)/7_final.def
 	$(PERMIT_CHECK) --netlist $(ECO_PNR)/7_final.v --def $(ECO_PNR)/7_final.def
 
-check-clock: $(CTS_DB)
+# the final database is timed with the parasitics extracted for the hand-off views
+CLOCK_SPEFS := $(foreach corner,slow typ fast,$(VIEWS_DIR)/$(TOP)_$(corner).spef)
+
+check-clock: $(CTS_DB) $(CLOCK_SPEFS)
 	$(CLOCK_CHECK) --db $(CTS_DB) --mode func $(SDC_FUNC) --mode bist $(SDC_BIST) --mode scan $(SDC_SCAN) \
-	  --skew-modes func bist --spef "$(CTS_SPEF)" --work $(CHECKS_DIR)/clock
+	  --skew-modes func bist --work $(CHECKS_DIR)/clock --spef slow $(word 1,$(CLOCK_SPEFS)) \
+	  --spef typical $(word 2,$(CLOCK_SPEFS)) --spef fast $(word 3,$(CLOCK_SPEFS))
 
 # Every check must fail on its bad case, and on each fault that the case was made for.
 define expect_failure
