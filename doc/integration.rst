@@ -776,7 +776,10 @@ Hand-off views
 ``make eco-layout`` writes the ECO's GDS and both netlists into
 ``build/views/eco`` under the same names, and ``make eco-signoff`` adds the
 ECO's base-layer XOR result against the frozen GDS (``outwash_blm_xor.txt``).
-``make views-checksums`` prints the size and SHA-256 of every built view.
+``make views-checksums`` prints the size and SHA-256 of every built view. The
+GDS files carry the time they were written in their library and cell records,
+so their SHA-256 changes with every build, while their shapes and the other
+views repeat exactly.
 
 The small views are committed under ``views/``, the XOR result under
 ``views/eco/``, as they are built. Each starts with a comment line that names
