@@ -1103,8 +1103,9 @@ sums follow in closed form) and time their accesses against the pins.
        removed, a second START ignored, refused arming and memory accesses,
        BIST_DONE on ``irq`` after 5,163 cycles, memory words, thresholds and
        windows zero after BIST with the cache kept; ENERGY and SLOT_COUNT
-       written during BIST; a START inside the clear pass after BIST; BIST
-       results cleared by ``rst_n``
+       written during BIST; a START inside the clear pass after BIST; a
+       stuck cell planted in each memory in turn, reported as that memory's
+       failure alone; BIST results cleared by ``rst_n``
    * - ``clear``
      - twelve SLOT_COUNT writes in run at a turn of 16 slots, each 4 cycles
        later in the turn than the last, so that the end of the clear pass
@@ -1121,6 +1122,19 @@ sums follow in closed form) and time their accesses against the pins.
        the return to the functional clocks at three phases of group B, each
        without a link error; the lanes then align and run with equal
        popped-word counts
+
+Memory BIST is verified by planting defects. The testbench runs with its own
+models of the three macro types (``tb/blm_sram_defect.sv``), which wrap the
+kit's behavioural memory and can hold one cell stuck at 0 or 1. A plain read
+of that word returns the stuck value, and a read that also writes the word
+returns the written data, as the kit's model does. A BIST whose reads wrote the
+value that they expect would therefore pass over the defect, while every run
+without one passes either way. The run ``bist`` plants the cell in each of the
+ten memories in turn, at a word and bit of its own, and REG_BIST must report
+that memory's failure and no other. The testbench sets the defect through a
+package that the models read, because it may not reach into the design. The
+models find their memory by instance name, so the same runs pass unchanged on
+the synthesized and the final netlist.
 
 The project's own checks cover the scan shift through both chains, a
 four-state reset simulation, memory BIST on the netlist, the two permit cones,

@@ -108,7 +108,7 @@ diff --git a/tb/blm_tb.sv b/tb/blm_tb.sv
 diff --git a/tb/blm_tb_bist.svh b/tb/blm_tb_bist.svh
 --- a/tb/blm_tb_bist.svh
 +++ b/tb/blm_tb_bist.svh
-@@ -221,4 +221,6 @@
+@@ -252,4 +252,6 @@
    end
    for (int channel = 0; channel < 6; channel++)
      spi_check(blm_pkg::REG_TRIP + 7'(channel), 32'hFFFF_FFFF, 32'h0);

@@ -17,6 +17,28 @@ task automatic memory_check(input logic [12:0] address, input logic [31:0] expec
   spi_check(blm_pkg::REG_MEM_DATA, 32'hFFFF_FFFF, expected);
 endtask
 
+// planted defects: one stuck cell in each memory in turn, numbered as in REG_BIST.FAIL, at a word and bit of its
+// own and stuck at alternate values
+localparam int MEMORIES = 10;
+
+int defect_words [MEMORIES] = '{0, 511, 292, 37, 256, 100, 511, 0, 255, 130};
+int defect_bits [MEMORIES] = '{0, 31, 5, 17, 30, 9, 63, 40, 31, 12};
+
+task automatic defect_pass(input int memory);
+  realtime start_edge;
+  logic [31:0] expected;
+
+  blm_sram_defect::plant(memory, defect_words[memory], defect_bits[memory], 1'(memory % 2));
+  spi_write(blm_pkg::REG_BIST, 32'h0000_0001);
+  start_edge = spi_edge_time[47];
+
+  // the read request (8th edge) comes 12 cycles after the end of BIST
+  #(start_edge + real'(BIST_CYCLES + 12) * period_ns - 750.0 - $realtime);
+  expected = {6'd0, 10'(1 << memory), 16'h0002};
+  spi_check(blm_pkg::REG_BIST, 32'hFFFF_FFFF, expected);
+  blm_sram_defect::remove();
+endtask
+
 // START, then the accesses that BIST refuses, all within its 43 us; irq (BIST_DONE alone enabled) must rise
 // 5,163 cycles after START took effect, one edge after STATUS
 // with chain set, the next START is timed to land about 100 cycles after this BIST ends, inside the clear
@@ -169,6 +191,15 @@ task automatic run_bist();
   spi_check(blm_pkg::REG_PERMIT, 32'h0000_002F, 32'h0000_0008);
   spi_check(blm_pkg::REG_BIST, 32'hFFFF_FFFF, BIST_PASSED);
   check_window(3, 2, 32'h0, "after BIST started in a clear pass");
+
+  // each planted defect fails its own memory and no other. The lanes stay out of run, so the forwarded
+  // clocks are stopped to keep the run short
+  fe_enable[0] = 1'b0;
+  fe_enable[1] = 1'b0;
+  for (int memory = 0; memory < MEMORIES; memory++)
+    defect_pass(memory);
+  fe_enable[0] = 1'b1;
+  fe_enable[1] = 1'b1;
 
   // BIST results are cleared by rst_n
   chip_reset(RESET_MIN_NS);
