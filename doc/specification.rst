@@ -1118,7 +1118,8 @@ sums follow in closed form) and time their accesses against the pins.
        itself, and all nine at the sum plus one leave them high
    * - ``test_mode``
      - ``rst_n`` with the clocks stopped and ``test_mode`` high, FIFO traffic
-       on ``clk`` in test mode, a 100 ns ``rst_n`` with ``clk`` stopped, and
+       on ``clk`` in test mode, a 100 ns ``rst_n`` with ``clk`` stopped and a
+       register write shifted on ``clk`` from the first edge after it, and
        the return to the functional clocks at three phases of group B, each
        without a link error; the lanes then align and run with equal
        popped-word counts

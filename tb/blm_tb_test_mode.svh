@@ -23,6 +23,26 @@ task automatic restart_clocks(input bit forwarded);
   end
 endtask
 
+// in test mode the SPI domain leaves reset with rst_n and counts edges of clk, so the first rising edge of clk
+// after the release takes bit 0 of a frame. A domain that left reset a cycle late would take bit 1 as the
+// write bit and make a read instead
+task automatic shift_test_frame(input logic [6:0] address, input logic [31:0] data);
+  logic [47:0] bits;
+  bits = {1'b1, address, 8'h00, data};
+  spi_mosi = bits[47];
+  restart_clocks(1'b0);
+  for (int bit_index = 1; bit_index < 48; bit_index++) begin
+    @(negedge clk);
+    spi_mosi = bits[47 - bit_index];
+  end
+  @(negedge clk);
+  spi_mosi = 1'b0;
+endtask
+
+function automatic logic [31:0] test_mode_mask(input int trial);
+  return 32'h0000_0A50 | 32'(trial + 1);
+endfunction
+
 task automatic test_mode_trial(input int trial);
   stop_clocks();
   rst_n = 1'b0;
@@ -40,7 +60,7 @@ task automatic test_mode_trial(input int trial);
   #(RESET_MIN_NS);
   rst_n = 1'b1;
   #(20.0);
-  restart_clocks(1'b0);
+  shift_test_frame(blm_pkg::REG_MASK + 7'(trial), test_mode_mask(trial));
   wait_cycles(TEST_AFTER_CYCLES);
 
   // back to the functional clocks, with group B's forwarded clock a core cycle later each trial
@@ -51,6 +71,7 @@ task automatic test_mode_trial(input int trial);
   restart_clocks(1'b1);
   wait_cycles(TEST_DRAIN_CYCLES);
   expect_status(LINK_STATUS, 16'h0, $sformatf("test mode trial %0d", trial));
+  spi_check(blm_pkg::REG_MASK + 7'(trial), 32'hFFFF_FFFF, test_mode_mask(trial));
 endtask
 
 task automatic run_test_mode();
