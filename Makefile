@@ -90,6 +90,7 @@ signoff: $(NETLIST) $(SIGNOFF_INPUTS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
 # reference model: its own cases, and the testbench cases against a fresh generation, which must

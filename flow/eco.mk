@@ -39,8 +39,9 @@ $(ECO_PNR)/7_final.odb $(ECO_PNR)/7_final.def $(ECO_PNR)/7_final.v $(ECO_PNR)/7_
 	  $(PNR_RUN) flow/eco_permit_force.tcl > $(ECO_PNR)/logs/eco.log 2>&1 || { tail -40 $(ECO_PNR)/logs/eco.log; exit 1; }
 	@grep -E '^(eco|clock)' $(ECO_PNR)/logs/eco.log || true
 
-# the ECO's GDS is made by the copy's own flow from the ECO DEF, which it must not remake
-$(ECO_PNR)/7_final.gds: $(ECO_PNR)/7_final.def
+# the ECO's GDS is made by the copy's own flow from the ECO DEF, which it must not remake; the
+# copy's content stamps decide whether the GDS is made again
+$(ECO_PNR)/7_final.gds: $(ECO_PNR)/7_final.def FORCE
 	$(MAKE) -C $(ECO_SRC) -o build/pnr/7_final.def -o build/pnr/7_final.sha build/pnr/7_final.gds
 
 # the ECO's GDS and netlists beside the main views, and its base-layer XOR result as a view whose

@@ -122,4 +122,7 @@ for cell, zone, (width, height) in ((activ_cell, free & tiles_activ, ACTIV_BOX),
     placed = sum(array.size() for array in arrays)
     print(f"active fill: {placed} {cell.name} cells over {zone.area() * dbu * dbu / 1e6:.3f} mm2")
 
-layout.write(gds_out)
+# no time stamps, so that a rebuild from the same database gives the same file and checksum
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds_out, options)
