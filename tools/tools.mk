@@ -31,6 +31,11 @@ EQUIV_RUN = EQUIV_THREADS=$(EQUIV_THREADS) $(EQUIV_SCRIPT)
 # simulation of a file list
 SIM_RUN = $(SIM_TOOL) sim --threads $(SIM_THREADS)
 
+# Switching activity of a run as SAIF, counted from a time in ps. A run cut at its end time exits 1
+# with no message, so its caller judges the log and the SAIF's duration instead.
+SIM_ACTIVITY = --activity {saif} --activity-from {from_ps}
+SIM_UNTIL = -timeout {to_ps}
+
 .PHONY: tool-versions
 tool-versions:
 	@$(SYNTH_TOOL) --version | grep -q '^$(SYNTH_TOOL) $(SYNTH_VERSION) ' || { echo "$(SYNTH_TOOL): expected $(SYNTH_VERSION), found: `$(SYNTH_TOOL) --version`"; exit 1; }
