@@ -49,6 +49,7 @@ synth: $(NETLIST)
 include flow/flow.mk
 include flow/eco.mk
 include scripts/checks.mk
+include scripts/reports.mk
 include scripts/integration.mk
 
 all: synth $(SIGNOFF_INPUTS)

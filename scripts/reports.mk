@@ -1,0 +1,40 @@
+# Reports on the final database with the parasitics of a whole sign-off run. They read the layout as
+# it stands and never remake it, so the layout files are no prerequisites here.
+SIGNOFF_OUT ?= $(BUILD)/signoff
+REPORT_THREADS ?= 3
+REPORT_RUNNER = openroad -no_splash -no_init -exit -threads
+
+# The sign-off times with the flow platform's cell and memory views where it has them, so the reports
+# take the same, and the kit's pad views.
+report_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_$(2).lib \
+  $(foreach macro,$(SRAM_MACROS),$(call platform_or_kit,lib,$(macro)_$(3).lib))
+REPORT_LIBS_SLOW = $(call report_libs,slow_1p08V_125C,slow_1p08V_3p0V_125C,slow_1p08V_125C)
+REPORT_LIBS_TYPICAL = $(call report_libs,typ_1p20V_25C,typ_1p2V_3p3V_25C,typ_1p20V_25C)
+REPORT_LIBS_FAST = $(call report_libs,fast_1p32V_m40C,fast_1p32V_3p6V_m40C,fast_1p32V_m55C)
+
+# power over the workload run: the sign-off window, the whole run and slices of it
+POWER_DIR := $(BUILD)/power
+POWER_SLICE_NS ?= 10000
+POWER_JOBS ?= 3
+
+.PHONY: power-report path-report
+power-report: SIM_THREADS = 1
+power-report: $(CELL_MODELS)
+	python3 scripts/power_slices.py --design design.json --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) \
+	  --spef $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef --libs $(REPORT_LIBS_TYPICAL) --lef $(CHECK_LEFS) \
+	  --sdc $(SDC_FUNC) --models $(SIM_MODELS) --simulator "$(CHECK_SIM)" --activity "$(SIM_ACTIVITY)" \
+	  --until "$(SIM_UNTIL)" --runner "$(REPORT_RUNNER) $(REPORT_THREADS)" --script scripts/power_report.tcl \
+	  --slice-ns $(POWER_SLICE_NS) --jobs $(POWER_JOBS) --work $(POWER_DIR)
+
+# worst paths at the sign-off's corners: setup at slow in func and bist, hold at fast in func and
+# scan, and the permit and interrupt pads' clock-to-pad at slow
+PATHS_DIR := $(BUILD)/paths
+PATHS_COUNT ?= 5
+
+path-report:
+	python3 scripts/worst_paths.py --def $(FINAL_DEF) --lef $(CHECK_LEFS) --parasitics $(SIGNOFF_OUT)/parasitics \
+	  --corner slow slow_1p08V_125C "$(REPORT_LIBS_SLOW)" --corner fast fast_1p32V_m40C "$(REPORT_LIBS_FAST)" \
+	  --mode func $(SDC_FUNC) --mode bist $(SDC_BIST) --mode scan $(SDC_SCAN) \
+	  --ports 'permit_a permit_b irq' --bist-unit 'u_core.u_mbist.*' \
+	  --runner "$(REPORT_RUNNER) 1" --script scripts/worst_paths.tcl \
+	  --count $(PATHS_COUNT) --jobs $(REPORT_THREADS) --work $(PATHS_DIR)
