@@ -51,6 +51,7 @@ include flow/eco.mk
 include scripts/checks.mk
 include scripts/reports.mk
 include scripts/integration.mk
+include scripts/test_mode_exit.mk
 
 all: synth $(SIGNOFF_INPUTS)
 
