@@ -430,8 +430,9 @@ Read data is taken into the shifter at the 16th rising edge if the core has
 answered before the 14th. A memory or window read that is answered later
 returns 0 in that frame, and the access still completes. At 10 MHz every
 access is answered in time. The core clock may stop while frames are
-shifted. A request then waits in the SPI domain and executes at the 4th or 5th
-edge of ``clk`` after the clock runs again. A frame that ends before its 48th rising edge
+shifted, except for the first frame after test mode (see Test mode). A request
+then waits in the SPI domain and executes at the 4th or 5th edge of ``clk``
+after the clock runs again. A frame that ends before its 48th rising edge
 writes nothing. A read frame that ends after its 8th rising edge has made its
 read, with its side effects. Reads and writes of addresses that are not listed
 return 0 and change nothing, and reserved bits read 0.
@@ -797,5 +798,25 @@ directly, FE_RESET has no effect, the clock gates are opened by ``scan_en``,
 the overflow clear of the permits is blocked, and two scan chains run from
 ``scan_in[i]`` to ``scan_out[i]``. With ``test_mode`` low, ``scan_en`` has no
 effect and ``scan_out`` is low. ``test_mode`` may change only while every clock
-input is stopped low. The chip then goes on from the state that it holds, and
-no reset is needed on the way back to the functional mode.
+input is stopped low.
+
+The chip goes on from the state that it holds when ``test_mode`` falls, and no
+reset is needed, but the first SPI frame after that needs two conditions:
+
+- ``spi_cs_n`` is high when ``test_mode`` falls and stays high for at least
+  100 ns after it;
+- ``clk`` makes at least five rising edges after ``test_mode`` falls and
+  before the frame makes its request (its 8th rising edge for a read, its
+  48th for a write).
+
+In test mode the SPI domain runs on ``clk`` with ``spi_cs_n`` high, so its
+bit counter passes through a frame of zeros and makes a read request, which
+the core answers. A ``rst_n`` pulse since the last fall of ``spi_cs_n`` holds
+the SPI domain in reset once ``test_mode`` falls, which clears its request
+toggle while the core keeps the answered one. Without edges of ``clk`` in
+between, the first frame's request can then only cancel that difference and
+is never executed. A write writes nothing, and a read returns the data of the
+previous read without its side effects. With one or two edges the request
+can execute twice. Without ``spi_cs_n`` high, the bit counter is
+left at the end of a frame and the whole frame is ignored. Frames after the
+first are received as usual.
