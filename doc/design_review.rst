@@ -244,6 +244,23 @@ sign-off checks by their name in the sign-off command.
      - ``check-scan`` (both chains shift by exactly their length on the final
        netlist); ``check-floorplan`` (no latch after a falling-edge flop, no
        falling-edge flop after a rising-edge one)
+   * - S12
+     - After test mode the first SPI frame could be lost. With ``spi_cs_n``
+       high, the SPI domain on ``clk`` runs its bit counter through a frame of
+       zeros, makes a read request that the core answers, and leaves the
+       counter at 48. When ``test_mode`` falls after a ``rst_n`` pulse with no
+       fall of ``spi_cs_n`` since, the SPI reset hold clears the request
+       toggle, while the core keeps the answered one. A write shifted whole
+       with ``clk`` stopped then only cancels the difference and writes
+       nothing. A frame whose ``spi_cs_n`` falls as ``test_mode`` falls finds
+       the counter at 48 and is ignored.
+     - medium
+     - None in the frozen RTL. The interface states the restriction (Test
+       mode): ``spi_cs_n`` high for 100 ns after ``test_mode`` falls, and five
+       edges of ``clk`` before the first frame makes its request.
+     - ``test-mode-exit`` (fails on both unrestricted exits, passes on two
+       restricted ones); ``test_mode`` (each of three exits follows the
+       restriction with the toggles apart, and its check frame is written)
 
 The review also recomputed, without finding a fault, the memory read paths of
 all three macro types with a register at the pins (about 1 ns of slack), the

@@ -742,6 +742,12 @@ own.
        load takes 250 us at 20 MHz. The two scan pads fix the chain count,
        and the test time is accepted.
      - Outwash-BLM design review, S9
+   * - first SPI frame after test mode
+     - The RTL loses the first frame after test mode unless ``spi_cs_n`` stays
+       high for 100 ns after ``test_mode`` falls and ``clk`` makes five edges
+       before the frame's request. ``make test-mode-exit`` breaks both
+       conditions and fails.
+     - Outwash-BLM interface, Test mode; Outwash-BLM design review, S12
 
 Hand-off views
 --------------
