@@ -6,6 +6,7 @@ import re
 import shlex
 import subprocess
 import sys
+import tomllib
 from collections import defaultdict, deque
 from concurrent.futures import ThreadPoolExecutor
 
@@ -35,13 +36,22 @@ def run(command, log_path, cwd, timeout):
             return None
 
 
-def bench_files(root, design):
-    # the RTL packages that the bench imports, then the bench
+def bench_files(root, design, macro_models):
+    # the RTL packages that the bench imports, the sign-off's memory models, then the bench
     bench = design["bench"]
     packages = [path for path in design["files"]
                 if re.search(r"^\s*package\s+\w+\s*;", open(os.path.join(root, path)).read(), re.M)]
-    return [os.path.join(root, path) for path in packages + bench["files"]], \
+    return [os.path.join(root, path) for path in packages + macro_models + bench["files"]], \
         [os.path.join(root, path) for path in bench.get("inc", [])]
+
+
+def macro_models(config):
+    # memories that the sign-off simulates with the project's own models instead of the kit's
+    models = {}
+    for macro in tomllib.load(open(config, "rb")).get("macro", []):
+        if macro.get("model"):
+            models[macro["name"]] = macro["model"]
+    return models
 
 
 def simulate(args, label, from_ns, to_ns):
@@ -216,6 +226,7 @@ def slice_edges(start, end, first, step, setup_slices):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", required=True, help="design.json")
+    parser.add_argument("--signoff", required=True, help="the sign-off configuration, for its memory models")
     parser.add_argument("--netlist", required=True, help="final netlist")
     parser.add_argument("--def", dest="def_file", required=True, help="final database")
     parser.add_argument("--spef", required=True, help="the sign-off's parasitics at the power corner")
@@ -242,10 +253,13 @@ def main():
     os.makedirs(args.work, exist_ok=True)
     try:
         design = json.load(open(args.design))
-        sources, includes = bench_files(args.root, design)
+        replaced = macro_models(args.signoff)
+        own = sorted({path for paths in replaced.values() for path in paths})
+        sources, includes = bench_files(args.root, design, own)
+        models = [path for path in args.models if os.path.basename(path)[:-2] not in replaced]
         with open(os.path.join(args.work, "sim.f"), "w") as out:
             out.writelines(f"+incdir+{path}\n" for path in includes)
-            out.writelines(f"-v {os.path.abspath(path)}\n" for path in args.models)
+            out.writelines(f"-v {os.path.abspath(path)}\n" for path in models)
             out.writelines(f"{path}\n" for path in [os.path.abspath(args.netlist)] + sources)
         scope = [design["bench"]["top"], "dut"]
         period = design["clocks"][0]["period_ns"]

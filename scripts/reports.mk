@@ -20,7 +20,7 @@ POWER_JOBS ?= 3
 .PHONY: power-report path-report
 power-report: SIM_THREADS = 1
 power-report: $(CELL_MODELS)
-	python3 scripts/power_slices.py --design design.json --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) \
+	python3 scripts/power_slices.py --design design.json --signoff $(SIGNOFF_CONFIG) --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) \
 	  --spef $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef --libs $(REPORT_LIBS_TYPICAL) --lef $(CHECK_LEFS) \
 	  --sdc $(SDC_FUNC) --models $(SIM_MODELS) --simulator "$(CHECK_SIM)" --activity "$(SIM_ACTIVITY)" \
 	  --until "$(SIM_UNTIL)" --runner "$(REPORT_RUNNER) $(REPORT_THREADS)" --script scripts/power_report.tcl \
