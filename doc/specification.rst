@@ -936,9 +936,48 @@ currents on their areas gives 7.0 mV on VDD and 7.2 mV on VSS, worst in the
 south-west corner, farthest from the pads. The rails, via stacks and memory
 grid add about 0.4 mV, so the estimate is 7.5 mV, 39 % of the budget. Straps of
 2.2 um at 75.6 um with a 10 um ring would give 19.5 mV. These figures are
-estimates. The sign-off IR check on the final database, at the peak workload's
-56.6 mW from the testbench workload run, gives 0.351 % (4.2 mV), with the
-supply pads as the only sources.
+estimates. The sign-off IR check on the final database takes its power from the
+testbench workload run, averaged between the run's ``power_from_ns`` and
+``power_to_ns`` figures (905.8 to 1019.9 us). That window holds every channel in
+the top range, the energy step and the level-9 block end. At its 56.6 mW the
+check gives 0.351 % (4.2 mV), with the supply pads as the only sources.
+
+``make power-report`` repeats the power analysis at the typical corner with the
+sign-off's parasitics and the activity of the same run on the final netlist,
+and gives 56.3 mW for the window. The clock network is the tree with its trunk
+and memory clock chains (12.3 mW) and the 172 clock gates. The six channel
+memories, accessed in every cycle, draw 2.0 mW each, while the threshold and
+cascade memories are idle outside a reload or a block end. Of the logic the
+cascade draws most (7.9 mW), then the range merge (4.1 mW), the short window
+(3.7 mW) and the comparison (3.5 mW). The spare groups draw 0.9 mW through
+their clocked flops.
+
+.. list-table:: Workload power in the sign-off window
+   :header-rows: 1
+
+   * - Group
+     - Power (mW)
+   * - registers
+     - 19.6
+   * - combinational logic
+     - 11.5
+   * - clock network
+     - 12.7
+   * - memories
+     - 12.3
+   * - pads
+     - 0.2
+   * - **total**
+     - **56.3**
+
+In 10 us slices of the whole run the power is 24 mW while the chip is
+configured over SPI with the lanes stopped, and 55 to 59 mW while the lanes
+run. The highest slices, 59.1 mW from 960 to 980 us, lie inside the window,
+around the level-9 block end and after the energy step, where the cascade's
+staged bounds change in every staging pass. They stand 5 % above the window's
+average. Over the whole run the average is 26.5 mW, the figure of the first
+full sign-off, whose configuration set no window. At 1.25 times the highest
+slice, 74 mW, the design uses half of the grid's design value of 150 mW.
 
 The TopMetal2 straps stay below 5 um, so the kit's rule TM2.bR, 5 um between
 TopMetal2 lines wider than 5 um that run side by side for over 50 um, applies
