@@ -43,3 +43,7 @@ tool-versions:
 	@$(SIM_TOOL) --version | grep -q '^$(SIM_TOOL) $(SIM_VERSION) ' || { echo "$(SIM_TOOL): expected $(SIM_VERSION), found: `$(SIM_TOOL) --version`"; exit 1; }
 	@$(EQUIV_TOOL) --version | grep -q '^$(EQUIV_TOOL) $(EQUIV_VERSION) ' || { echo "$(EQUIV_TOOL): expected $(EQUIV_VERSION), found: `$(EQUIV_TOOL) --version`"; exit 1; }
 	@echo "tools: $(SYNTH_TOOL) $(SYNTH_VERSION), $(PNR_TOOL) $(PNR_VERSION), $(SIM_TOOL) $(SIM_VERSION), $(EQUIV_TOOL) $(EQUIV_VERSION)"
+
+# equivalence of a patched copy of the RTL with the RTL, unit by unit, from a reset
+MUTANT_EQUIV_SCRIPT := tools/mutant_equiv.sh
+MUTANT_EQUIV_RUN = $(MUTANT_EQUIV_SCRIPT)
