@@ -54,6 +54,21 @@ def macro_models(config):
     return models
 
 
+def power_window(config, figures):
+    # the sign-off's window: a time in ns, or the name of a figure that the workload run prints
+    settings = tomllib.load(open(config, "rb")).get("power", {})
+    window = []
+    for key in ("from_ns", "to_ns"):
+        value = settings.get(key)
+        if isinstance(value, (int, float)):
+            window.append(float(value))
+        elif isinstance(value, str) and value in figures:
+            window.append(figures[value])
+        else:
+            raise Failure(f"no power window: [power] {key} is {value!r} in {config}")
+    return tuple(window)
+
+
 def simulate(args, label, from_ns, to_ns):
     saif = os.path.join(args.work, f"{label}.saif")
     command = shlex.split(args.simulator) + ["-f", os.path.join(args.work, "sim.f")] + shlex.split(args.plusargs)
@@ -271,12 +286,12 @@ def main():
         if not re.search(r"^BENCH PASS$", log, re.M):
             raise Failure("the workload run does not pass on the final netlist")
         figures = {name: float(value) for name, value in re.findall(r"^FIGURE (\w+) (\S+)$", log, re.M)}
-        if "power_from_ns" not in figures or "power_to_ns" not in figures:
-            raise Failure("the workload run prints no power window")
-        window = (figures["power_from_ns"], figures["power_to_ns"])
+        window = power_window(args.signoff, figures)
         end = write_activity(saif, scope, os.path.join(args.work, "whole.tsv")) / 1000.0
 
-        first = (window[0] // args.slice_ns - 2) * args.slice_ns
+        # fine slices from just before the stream that the workload marks, coarse ones before it
+        anchor = min(window[0], figures.get("power_from_ns", window[0]))
+        first = (anchor // args.slice_ns - 2) * args.slice_ns
         slices = slice_edges(0.0, end, first, args.slice_ns, args.setup_slices)
         runs = [("window", *window)] + [(f"slice{index:02d}", *edges) for index, edges in enumerate(slices)]
         with ThreadPoolExecutor(max_workers=args.jobs) as pool:
