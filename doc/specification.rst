@@ -937,14 +937,18 @@ south-west corner, farthest from the pads. The rails, via stacks and memory
 grid add about 0.4 mV, so the estimate is 7.5 mV, 39 % of the budget. Straps of
 2.2 um at 75.6 um with a 10 um ring would give 19.5 mV. These figures are
 estimates. The sign-off IR check on the final database takes its power from the
-testbench workload run, averaged between the run's ``power_from_ns`` and
-``power_to_ns`` figures (905.8 to 1019.9 us). That window holds every channel in
-the top range, the energy step and the level-9 block end. At its 56.6 mW the
-check gives 0.351 % (4.2 mV), with the supply pads as the only sources.
+testbench workload run, averaged over its two highest 10 us slices, from 960 to
+980 us. There every channel is in the top range, the energy step has reloaded
+the threshold cache and the level-9 block has ended. At 59.4 mW the check gives
+0.364 % (4.4 mV) on VSS and 0.357 % on VDD, with the supply pads as the only
+sources. The workload puts the energy step 27 us before the level-9 block end,
+so the two never fall in one slice. Their sum is estimated as the highest
+slice plus the energy step's rise over the slices before it (1.2 mW), 60.3 mW,
+which would give about 0.37 %.
 
 ``make power-report`` repeats the power analysis at the typical corner with the
 sign-off's parasitics and the activity of the same run on the final netlist,
-and gives 56.3 mW for the window. The clock network is the tree with its trunk
+and gives 56.3 mW for the stream's average from 905.8 to 1019.9 us. The clock network is the tree with its trunk
 and memory clock chains (12.3 mW) and the 172 clock gates. The six channel
 memories, accessed in every cycle, draw 2.0 mW each, while the threshold and
 cascade memories are idle outside a reload or a block end. Of the logic the
@@ -952,7 +956,7 @@ cascade draws most (7.9 mW), then the range merge (4.1 mW), the short window
 (3.7 mW) and the comparison (3.5 mW). The spare groups draw 0.9 mW through
 their clocked flops.
 
-.. list-table:: Workload power in the sign-off window
+.. list-table:: Workload power over the stream, 905.8 to 1019.9 us
    :header-rows: 1
 
    * - Group
@@ -972,12 +976,13 @@ their clocked flops.
 
 In 10 us slices of the whole run the power is 24 mW while the chip is
 configured over SPI with the lanes stopped, and 55 to 59 mW while the lanes
-run. The highest slices, 59.1 mW from 960 to 980 us, lie inside the window,
-around the level-9 block end and after the energy step, where the cascade's
-staged bounds change in every staging pass. They stand 5 % above the window's
-average. Over the whole run the average is 26.5 mW, the figure of the first
-full sign-off, whose configuration set no window. At 1.25 times the highest
-slice, 74 mW, the design uses half of the grid's design value of 150 mW.
+run. The highest slices, 59.1 mW from 960 to 980 us, come around the level-9
+block end and after the energy step, where the cascade's staged bounds change
+in every staging pass. They stand 5 % above the stream's average, so the
+sign-off takes its power over them (59.4 mW in its own analysis). Over the
+whole run the average is 26.5 mW, the figure of the first full sign-off, whose
+configuration set no window. At 1.25 times the highest slice, 74 mW, the design
+uses half of the grid's design value of 150 mW.
 
 The TopMetal2 straps stay below 5 um, so the kit's rule TM2.bR, 5 um between
 TopMetal2 lines wider than 5 um that run side by side for over 50 um, applies
@@ -1181,3 +1186,56 @@ four-state reset simulation, memory BIST on the netlist, the two permit cones,
 utilization, decap share, spare-cell reach, TopMetal2 spacing, clock insertion
 and skew, and the floorplan and scan targets. The design review lists what
 each finding is covered by.
+
+Three mutants of the sign-off's mutant check are believed to change no output,
+and its own proof leaves them undecided within its fixed limits. ``make
+mutant-proofs`` proves them with the equivalence checker. Each mutant is a
+patch in ``tests/cases`` that makes exactly the change of the sign-off's table
+in a copy of the RTL. The copy is synthesized and proved equal to its own RTL
+first. It is then proved equal to the unchanged RTL at the ports of one unit,
+from a reset with ``rst_n`` low for one ``clk`` edge and every other input
+free, ``test_mode`` and ``scan_en`` included. Glitches on clocks and resets are
+not checked, and an x of the RTL (an array read past its end) may take any
+value. The top holds only the pads and ``blm_core``, and each signal pad joins
+one pin to one port of the core, so the ports of ``blm_core`` stand for the
+pins. A unit with a single instance inside the core reaches the pins only
+through its ports, and its reset is low whenever ``rst_n`` is low, so a proof
+at its ports holds at the pins. The patch of the bound enable adds a parameter
+so that it changes lane 1 alone. A patch of a caught mutant, ``drain_done``
+inverted, must give a difference. A proof that is undecided within 900 s
+counts as failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Unit
+     - Result
+   * - ``test_mode`` at the B input of ``u_scan_out_gate_0`` stuck at 1 (the
+       other input is tied low)
+     - ``blm_core``
+     - proved equal, 30 s
+   * - high state bit stuck at 0 in the DRAIN decode of the slot timer
+     - ``blm_slot_timer``
+     - proved equal, 8 s
+   * - write-back term stuck at 1 in the clock gate enable of lane 1's bound
+       of channel 2, level 5
+     - ``blm_core``
+     - undecided after 900 s
+   * - ``drain_done`` inverted (caught by the run ``link``)
+     - ``blm_slot_timer``
+     - differs, 2 s
+
+The DRAIN decode with its high bit stuck also matches RUN, so the drain
+counter counts during RUN. Every way out of RUN asserts ``leave``, which clears
+the counter, so DRAIN always starts from 0 as in the RTL.
+
+The bound enable mutant also loads the bound of channel 2, level 5 during
+write-back items. That bound is read only at a level-5 block end. A level-5
+write-back follows such a block end, and a staging pass rewrites the bound
+long before the next one, ``2**18`` slots later, because the slot counter
+steps by one at each pop and a counter load starts a clear pass. This
+argument rests on the slot timer. At the ports of ``blm_lane``, where ``slot`` and ``pop`` are
+free, the checker finds a real difference at ``hit[8]`` within a minute. At
+``blm_core`` it finds no relation between the registers within its budget,
+so this mutant remains open.
