@@ -270,7 +270,9 @@ port timing below.
 The specification limits the insertion of ``clk`` to 3.5 ns from the clock
 pad and its skew to 0.6 ns. Counted from the pad's core-side pin, as the
 specification counts them, the extracted database gives 2.69 ns and a skew of
-0.51 ns at the slow corner.
+0.51 ns at the slow corner with the 5 % late derate of this table. The
+project's clock check (``make check-clock``) times the same parasitics without
+derates and reads 2.55 ns and 0.44 ns.
 
 Port timing
 -----------
@@ -537,7 +539,10 @@ Test mode
 ``fe_b_clk`` and ``spi_sclk``) is stopped low. To enter test mode, stop the
 clocks low, raise ``test_mode`` and start ``clk``. The way back takes the same
 steps, and the chip goes on from the state that it holds, with no reset
-needed. While ``test_mode`` is high:
+needed, but the first SPI frame after ``test_mode`` falls must keep to the
+conditions in Outwash-BLM interface, Test mode (``spi_cs_n`` high for 100 ns
+after the fall and five edges of ``clk`` before the frame's request), or it is
+lost. While ``test_mode`` is high:
 
 - every clock root is switched to ``clk``, so the forwarded-clock and SPI
   domains run on ``clk``, and the falling-edge capture registers of the
@@ -727,16 +732,13 @@ own.
      - the project's status, Open items
    * - ECO wiring
      - The sign-off counts 21 nets whose wiring differs from the frozen
-       layout. The ECO routes 18 again, and the other three were not
-       examined.
-     - run record Metal-only ECO
-   * - clock check on estimates
-     - The project's clock check reads parasitics estimated from the
-       placement, and reports an insertion of 2.61 ns and a skew of 0.42 ns
-       for ``clk`` at the slow corner. With the sign-off's extracted
-       parasitics they are 2.69 ns and 0.51 ns (see Clock insertion), within
-       the limits of 3.5 ns and 0.6 ns.
-     - this document, Clock insertion
+       layout. The ECO routes 18 again (``make eco-nets``). The other three
+       (``_04471_``, ``clknet_leaf_71_clock_tap_ne_net`` and
+       ``u_core.u_fifo_b.pop_count_q[1]``) keep their connections, and the
+       router moved two or three of their points within 6 um of spare group
+       7_6 to make room for the new wires. The clock check on the ECO layout
+       passes with the same figures as on the frozen one.
+     - run record Release
    * - scan test time
      - The chains hold 5,008 and 4,963 flops against the 4,000 planned, so one
        load takes 250 us at 20 MHz. The two scan pads fix the chain count,
