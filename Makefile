@@ -52,6 +52,7 @@ include scripts/checks.mk
 include scripts/reports.mk
 include scripts/integration.mk
 include scripts/test_mode_exit.mk
+include scripts/mutant_proofs.mk
 
 all: synth $(SIGNOFF_INPUTS)
 

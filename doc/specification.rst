@@ -1202,8 +1202,8 @@ pins. A unit with a single instance inside the core reaches the pins only
 through its ports, and its reset is low whenever ``rst_n`` is low, so a proof
 at its ports holds at the pins. The patch of the bound enable adds a parameter
 so that it changes lane 1 alone. A patch of a caught mutant, ``drain_done``
-inverted, must give a difference. A proof that is undecided within 900 s
-counts as failed.
+inverted, must give a difference. A proof that the checker leaves undecided
+within its budget of 900 s counts as failed.
 
 .. list-table::
    :header-rows: 1
@@ -1221,7 +1221,7 @@ counts as failed.
    * - write-back term stuck at 1 in the clock gate enable of lane 1's bound
        of channel 2, level 5
      - ``blm_core``
-     - undecided after 900 s
+     - undecided, budget spent after 749 s
    * - ``drain_done`` inverted (caught by the run ``link``)
      - ``blm_slot_timer``
      - differs, 2 s
