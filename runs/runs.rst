@@ -102,3 +102,12 @@ parentheses; the rows before the frozen layout give only the second.
      - 0
      - 1.085
      - 07-metal-eco
+   * - release: frozen layout and metal-only ECO from a clean checkout
+     - GDS, full sign-off and release runs
+     - +0.452
+     - 0
+     - +0.047
+     - 9 (0 short)
+     - 0
+     - 1.085
+     - 08-release
