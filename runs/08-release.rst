@@ -1,6 +1,163 @@
 Release
 =======
 
+``make signoff SIGNOFF_FLAGS=--record`` was run from a clean checkout of
+commit 0c3109a, and ``signoff run --release`` on the design and on the ECO in
+the same build, each started once the matching sign-off run had its inputs.
+The RTL and the outline are those of the frozen layout. Synthesis and the
+layout stages to the routed database took 2 minutes, seal ring and fill 15,
+the views 1 and the sign-off run of the design 34. The routed DEF, both netlists and the GDS are byte for byte
+those of the working tree's build, since the GDS is now written without time
+stamps.
+
+.. image:: img/08-release.png
+   :width: 500
+
+.. code-block:: text
+
+   PASS  rebuilt      10 of 10 items passed
+   PASS  bench        18 of 18 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    19 of 19 items passed
+   PASS  slack        63 of 63 items passed
+   PASS  clocks       36 of 36 items passed
+   PASS  power        6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          26 of 26 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        3 of 3 items passed
+   OPEN  mutants      25 of 30 caught (at least 26); 20 of 20 in control logic
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   SIGNOFF OPEN outwash_blm (not signed off): 28 passed; open: mutants;
+                not applicable: lock, frozen, levels, faults, record
+   figures: setup_slack_ns=0.45235 hold_slack_ns=0.04656 power_mw=59.391
+            die_area_um2=7.557e+06 synth_cells=39373 cell_area_um2=1.0851e+06
+   ir drop/VDD 0.3565 % (at most 1.6), ir drop/VSS 0.36392 % (at most 1.6)
+   goals die_area_um2 7.557e+06 (at most 7.557e+06)
+
+The metal-only ECO was rebuilt from the frozen database in the same build
+(``make eco-signoff``) and signed off by its own configuration, and the
+project's own scripts ran on its database and netlist (``make eco-checks``).
+The whole ``make signoff`` took 123 minutes and ended with exit 0. The two
+release runs, started beside the sign-off runs, took 51 and 49 minutes.
+
+.. code-block:: text
+
+   PASS  rebuilt      11 of 11 items passed
+   PASS  frozen       7 of 7 items passed
+         cells_added=0 cells_removed=0 cells_moved=0 cells_resized=0 nets_rerouted=21
+   PASS  slack        63 of 63 items passed
+   PASS  lvs          26 of 26 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        7 of 7 items passed
+   OPEN  mutants      25 of 30 caught (at least 26); 20 of 20 in control logic
+   SIGNOFF OPEN outwash_blm_eco (not signed off): 29 passed; open: mutants;
+                not applicable: lock, levels, faults, record
+   figures: setup_slack_ns=0.4332 hold_slack_ns=0.046557 power_mw=59.391
+
+   signoff run signoff/outwash_blm.toml --release
+   PASS  record       19 of 19 items passed
+   FAIL  mutants      25 of 30 caught (at least 26)
+   SIGNOFF FAIL outwash_blm (not signed off): 29 passed; failed: mutants
+
+   signoff run signoff/outwash_blm_eco.toml --release
+   PASS  record       19 of 19 items passed
+   FAIL  mutants      25 of 30 caught (at least 26)
+   SIGNOFF FAIL outwash_blm_eco (not signed off): 30 passed; failed: mutants
+
+.. code-block:: text
+
+   design and ECO alike (the ECO's own line where it differs):
+   check-scan: PASS, chains of 5008/4963 flops shift a pattern from scan_in to
+               scan_out in exactly their length
+   check-reset4: PASS, 6 control outputs known in 15415 samples
+   check-bist: PASS, memory BIST of 10 memories started over SPI passes on 7_final.v
+   check-permits: PASS, disjoint gate cones, 56.7 um apart
+   check-utilization: PASS, 52.05 %
+   check-decap: PASS, decap covers 60.0 % of the free row area
+   check-spares: PASS, 149 spare groups, the farthest cell 172.1 um from a group
+   check-tm2: PASS, 0 places under 5 um (closest 5.00 um)
+   check-clock: PASS, slow func 2.55/0.44 ns, fast func 1.11/0.19 ns
+                insertion/skew, parasitics extracted at every corner
+   check-liberty: PASS, 3 models read back with the I/O supply of their corner
+   check-eco-xor: PASS, 21 base layers identical
+   eco nets: 21 nets differ (6 added, 12 connection, 3 wiring only)
+
+The sign-off counts 21 rerouted nets, and the ECO script routes 18 again:
+the 6 nets it adds and the 12 whose connections it changes. ``make eco-nets``
+compares the nets of the frozen and the ECO DEF and names the other three,
+``_04471_``, ``clknet_leaf_71_clock_tap_ne_net`` and
+``u_core.u_fifo_b.pop_count_q[1]``. Each keeps its connections, and the router
+moved two or three of its points, all within 1429 to 1437 um by 1578 to
+1587 um, next to the spare flop and mux of group 7_6 at (1430.2, 1581.9) and
+(1430.9, 1585.7), to clear space for the new wires. One of them is the leaf
+net that clocks the spare flop. The tree's cells are unchanged, and the clock
+check on the ECO gives the figures of the frozen layout.
+
+The changes since the frozen layout's record are these.
+
+- Mutants: the ``bist`` run now plants a stuck cell in each memory in turn,
+  through the testbench's own memory models, and requires REG_BIST to name
+  that memory alone. That catches the survivor whose BIST reads wrote the
+  value they expected, so 25 of 30 are caught. The ``test_mode`` run also
+  shifts a register write on ``clk`` from the first edge after ``rst_n``.
+  It shows the SPI domain leaving reset with ``rst_n`` but reaches neither
+  reset-bypass survivor. A third attempt, ``patience = 10``, left the other
+  survivors undecided, since the sign-off's proof runs under a fixed CPU
+  limit of 20 s that patience does not raise. That is the tool's, and the
+  pending row says so. ``make mutant-proofs`` stands in: it proves the DRAIN
+  decode survivor equal at the slot timer (8 s) and the scan-out gate
+  survivor at ``blm_core`` (30 s), and leaves the cascade bound enable
+  undecided after 900 s. The two reset bypasses change no pin.
+- Power: the window was the stream's whole length, 905.8 to 1019.9 us, which
+  averages 5 % below its two highest 10 us slices. The sign-off now takes
+  the power over those slices, 960 to 980 us, and the IR check gives 0.364 %
+  at 59.4 mW (section Power below).
+- The locked limits gained the fixed outline as a die-area goal, which both
+  configurations meet.
+- The views are committed under ``views/`` with a header line each, and the
+  sign-off holds them equal to the built ones (``rebuilt``). The timing models
+  carry the I/O supply at its own voltage per corner and are read back with
+  the static timer (``make check-liberty``).
+- The project's clock check times the final database with the parasitics
+  extracted for the views instead of placement estimates: 2.55 ns and
+  0.44 ns at slow, against 2.61 and 0.42 before.
+- A probe found that the first SPI frame after ``test_mode`` falls is lost
+  unless ``spi_cs_n`` stays high for 100 ns and ``clk`` makes five edges
+  before the frame's request. The RTL stays frozen, the interface states the
+  conditions (review finding S12) and ``make test-mode-exit`` keeps the
+  failing sequence as a listed miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen layout (06)
+     - Release (08)
+   * - setup slack (slow)
+     - +0.452 ns
+     - +0.452 ns
+   * - hold slack (worst)
+     - +0.047 ns
+     - +0.047 ns
+   * - IR drop
+     - 0.351 % at 56.6 mW (stream average)
+     - 0.364 % at 59.4 mW (peak slices)
+   * - clock insertion and skew, slow (own script)
+     - 2.61 ns, 0.42 ns (estimated parasitics)
+     - 2.55 ns, 0.44 ns (extracted)
+   * - mutants (all, control)
+     - 24 of 30, 20 of 20
+     - 25 of 30, 20 of 20
+   * - coverage (lines, branches)
+     - 98.9 %, 98.7 %
+     - 99.1 %, 98.9 %
+   * - committed views held equal
+     - none
+     - 10, and the ECO's XOR result
+
 Worst paths
 -----------
 
@@ -264,17 +421,28 @@ The run in slices of 10 us, with the setup before the stream in three slices:
      -
 
 The energy step is written at about slot 1500 of the stream (936 to 941 us)
-and the level-9 block end comes at slot 2600 (about 963 us). The window holds
-both and the two highest slices, 960 to 980 us. The swing inside the window
-is the cascade's staged bounds, the clock-gated registers that each staging
-pass loads: 1.8 mW before the energy step, 2.5 to 2.6 mW from it to about
-980 us, and 0.03 mW after that. The window's average is therefore 5 % below
-its highest 10 us. At 59.1 mW the IR drop would scale to about 0.37 %, against
-the limit of 1.6 %, and 1.25 times that power, 74 mW, is half of the grid's
-design value of 150 mW.
+and the level-9 block end comes at slot 2600 (about 963 us). The old window,
+905.8 to 1019.9 us, held both and the two highest slices, 960 to 980 us. The
+swing inside it is the cascade's staged bounds, the clock-gated registers that
+each staging pass loads: 1.8 mW before the energy step, 2.5 to 2.6 mW from it
+to about 980 us, and 0.03 mW after that. Its average was therefore 5 % below
+its highest 10 us, so the window was not the peak. The sign-off now takes the
+power over 960 to 980 us, where every channel is in the top range after the
+energy step and the level-9 block has ended:
+
+.. code-block:: text
+
+   PASS  power   total 59.39 mW on the run test=workload, mode func, corner typ_1p20V_25C
+         note: activity is counted from 960000 to 980000 ns of the run's 1.05201e+06
+   PASS  ir      drop/VDD 0.3565 % (at most 1.6), 4.28 mV
+                 drop/VSS 0.36392 % (at most 1.6), 4.37 mV
+
+The workload places the energy step and the level-9 block end 27 us apart, so
+they never share a slice. Their sum is estimated as the highest slice plus the
+energy step's rise over the slices before it (1.2 mW), 60.3 mW, which scales
+the drop to about 0.37 %. At 1.25 times that power, 75 mW, the design uses
+half of the grid's design value of 150 mW.
 
 Not covered: glitch power, since the simulation has no cell delays, and any
 burst shorter than a slice (the 18-cycle reload and the staging pass after a
-block end). The workload places the energy step and the level-9 block end
-27 us apart, not in the same slot. The IR check was not run again, since its
-window is unchanged.
+block end).

@@ -11,7 +11,7 @@ outwash_blm,exceptions,26
 outwash_blm,hold_slack_ns,0.04656
 outwash_blm,max_delays_ns,8.316
 outwash_blm,period_ns,8.316
-outwash_blm,power_mw,56.6072
+outwash_blm,power_mw,59.3909
 outwash_blm,setup_slack_ns,0.452346
 outwash_blm,synth_cells,39373
 outwash_blm,timed_endpoints,104268
@@ -28,7 +28,7 @@ outwash_blm_eco,exceptions,26
 outwash_blm_eco,hold_slack_ns,0.046557
 outwash_blm_eco,max_delays_ns,8.316
 outwash_blm_eco,period_ns,8.316
-outwash_blm_eco,power_mw,56.6073
+outwash_blm_eco,power_mw,59.391
 outwash_blm_eco,setup_slack_ns,0.433197
 outwash_blm_eco,synth_cells,39490
 outwash_blm_eco,timed_endpoints,104274

@@ -1,0 +1,217 @@
+Outwash-BLM release notes
+=========================
+
+Release 1.0
+-----------
+
+Release 1.0 hands Outwash-BLM, the six-channel bunch-resolved beam-loss
+monitor in IHP SG13G2, to chip integration and to the board team. The chip is
+flat, with 51,887 placed standard cells, ten SRAM macros and 69 pads in a die
+of 2749 um square, with seal ring and fill. A metal-only ECO from spare cells
+adds CONTROL[2], which forces both permits low.
+
+The figures of this release come from the release run (run record Release) of
+commit 0c3109a: ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout,
+and ``signoff run --release`` on the design and on the ECO in the same build.
+The commits after it change documents, the reasons of the pending rows and
+own scripts that neither the layout nor the sign-off run reads. The release
+is **not signed off**.
+
+Contents
+--------
+
+- RTL of every unit, frozen, with the reference model and the testbench.
+- Constraints of the functional, scan and BIST modes.
+- Synthesis, scan, floorplan, power grid, placement, clock tree, routing, fill
+  and ECO scripts, which rebuild the final and the ECO database from the
+  committed files (``make``, ``make eco-layout``).
+- The sign-off configurations of the design and of the ECO, with the locked
+  limits and the pending items.
+- Documents: the specification, the interface, the design review, the
+  integration notes and the run records.
+- The small hand-off views under ``views/``: the LEF abstract, the timing
+  models of the three corners, the SDC of each mode, the spare-cell map, the
+  scan and BIST summaries on the final netlist, and the ECO's base-layer XOR
+  result. The large views are built by ``make views`` and ``make
+  eco-layout`` (see Views).
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Design
+     - Metal-only ECO
+   * - ``make signoff SIGNOFF_FLAGS=--record``
+     - SIGNOFF OPEN, 28 passed; open: mutants
+     - SIGNOFF OPEN, 29 passed; open: mutants
+   * - ``signoff run --release``
+     - SIGNOFF FAIL, 29 passed; failed: mutants
+     - SIGNOFF FAIL, 30 passed; failed: mutants
+
+Every check but the mutant check passes on both databases. The project's own
+scripts pass on both.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured (release run)
+   * - setup at slow, 1.08 V, 125 C, all modes
+     - 8.316 ns with 250 ps uncertainty and 5 % derates
+     - +0.452 ns
+   * - hold, all modes and corners
+     - 50 ps uncertainty
+     - +0.047 ns (scan, fast)
+   * - permit clock-to-pad at 10 pF
+     - 12 ns
+     - 8.28 ns from the clock pin
+   * - throughput
+     - 3 cycles per slot, no lost slot
+     - 3.000, 0
+   * - slot word to permit register
+     - 12 core cycles
+     - 7 from the pins, 8 by construction
+   * - clock insertion and skew of ``clk`` (own script)
+     - 3.5 ns, 0.6 ns
+     - 2.55 ns, 0.44 ns at slow
+   * - utilization (own script)
+     - 52 % within one point
+     - 52.05 %
+   * - die area
+     - at most 7,557,001.5 um2
+     - 7,557,001 um2
+   * - static IR drop at the workload's peak power
+     - 1.6 % (2 % at 1.25 times the peak)
+     - 0.364 % at 59.4 mW
+   * - decap share of the free row area (own script)
+     - at least 50 %
+     - 60.0 %
+   * - spare-cell distance (own script)
+     - 200 um
+     - 172.1 um
+   * - TopMetal2 spacing TM2.bR (own script)
+     - 5 um
+     - closest 5.00 um, no place under it
+   * - independent permits (own script)
+     - disjoint cones, apart
+     - disjoint, 56.7 um apart
+   * - scan shift (own script)
+     - each chain by its length
+     - 5,008 and 4,963 flops, exact
+   * - memory BIST and four-state reset on the netlist (own scripts)
+     - pass
+     - pass
+   * - line and branch coverage
+     - 90 %
+     - 99.1 %, 98.9 %
+   * - mutants
+     - 26 of 30, 14 of 20 in control logic
+     - 25 of 30, 20 of 20 (missed)
+   * - DRC and LVS
+     - no marker, no waiver
+     - no marker, LVS passes
+   * - metal-only ECO
+     - base layers identical, no cell changed
+     - 21 base layers identical, 0 cells added, removed, moved or resized
+
+Open items
+----------
+
+- Mutants, design and ECO: 25 of 30 caught against 26. The sign-off's proofs
+  stop at a fixed CPU limit that its patience setting does not raise, so
+  survivors that change no output are never replaced. The project's own
+  proofs (``make mutant-proofs``) show two of the five survivors equal to the
+  design. One stays undecided, and the two test-mode reset bypasses change no
+  pin. The pending row is a row of the tool's.
+- The first SPI frame after ``test_mode`` falls needs ``spi_cs_n`` high for
+  100 ns and five ``clk`` edges before its request, or it is lost (Outwash-BLM
+  interface, Test mode; design review S12). ``make test-mode-exit`` keeps the
+  failing sequence.
+- The kit's extra DRC rules are not run, as the release bars leave them out
+  for a block of over 10,000 cells.
+- Outwash-BLM integration notes, Known limitations, lists these with the
+  rest.
+
+Views
+-----
+
+Built by the release run. The GDS is written without time stamps, and a build
+of the working tree gave the same SHA-256 for every file below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Bytes
+     - SHA-256
+   * - ``eco/outwash_blm.gds``
+     - 130,673,270
+     - ``aa073cd7370602669adb30a0aacfe10a13c748282a1e88b842d6d5732965e283``
+   * - ``eco/outwash_blm.v``
+     - 8,688,528
+     - ``510ad1eb96dfa56789449990ade1836708b749d5f6f0b98c95453b3e35a14418``
+   * - ``eco/outwash_blm_lvs.v``
+     - 17,591,097
+     - ``b7f77bf1d3bfa1780e08603992054186ad56d2a9394dddeea712c6417cba3d6c``
+   * - ``eco/outwash_blm_xor.txt``
+     - 512
+     - ``40fa36886edd837b0bb47033770f3172d761d5e4b7418db7156da2a6ed16f0cd``
+   * - ``outwash_blm.gds``
+     - 130,665,324
+     - ``692fee3a82428151412230ecf98ae76311b5310a862b43378c0a2b4cf60a3224``
+   * - ``outwash_blm.lef``
+     - 29,177
+     - ``f05ba99b5a9de64f2c31569d241c85e2ef89daefdbc8d3151bc3035768f17708``
+   * - ``outwash_blm.v``
+     - 8,688,192
+     - ``d7b04604872936e0bcb132704b36543e6c685a049d52bc3861fb0bc4c5634611``
+   * - ``outwash_blm_bist.sdc``
+     - 28,002
+     - ``f2ff05aaec916fbdcc486de632e8be3f4772f23bda425e0e162d8c509feb2dd8``
+   * - ``outwash_blm_bist.txt``
+     - 198
+     - ``651c90159b7b1398a12e2ff453d8fb21a6bd65c3868a872dd8e17a241a11b63e``
+   * - ``outwash_blm_fast.lib``
+     - 244,312
+     - ``5e281798254708ec5d89e97946fd6246976bed02ae030e31ca60f011cfce4ec6``
+   * - ``outwash_blm_fast.spef``
+     - 82,622,874
+     - ``55876f3d8142e3852f374bb78020668e43d29b8cb08336ad4dba4fc841e936ec``
+   * - ``outwash_blm_func.sdc``
+     - 28,002
+     - ``59e3dce2cf937e321b750eabfaf531da2f032b8c1bd4d2b6daf051e97c1ba554``
+   * - ``outwash_blm_lvs.v``
+     - 17,590,761
+     - ``9a9d8d027150ecd3a006baec811baf8902c4a1cfacc84334a1197feb784df5c8``
+   * - ``outwash_blm_scan.sdc``
+     - 18,415
+     - ``6864ddd92d44d37c8e93f928e35ca246612155e9ddeb102f47587d15263296ad``
+   * - ``outwash_blm_scan.txt``
+     - 428
+     - ``35487590e53810a766ee98d7efc7c15232d9456b75091a2ccecbde9cf4b23976``
+   * - ``outwash_blm_slow.lib``
+     - 245,136
+     - ``0bd7eb9d15f7a3383ee2ac51f38f3a9286b432c031a17f8fb923db6da018cc69``
+   * - ``outwash_blm_slow.spef``
+     - 82,622,869
+     - ``d417dc43d5f3c2215d628675494e1e544cdeac949e528a698026c4b6a8c41bfb``
+   * - ``outwash_blm_spares.csv``
+     - 107,009
+     - ``2f2adcb11c52ce4070d5960b2a9ad46abf50699e484a4ea15b62fc351b65ec90``
+   * - ``outwash_blm_typ.lib``
+     - 243,913
+     - ``8bf93c8255b171293fad3ab1b15952a1baf94ae055bc0a737a233d0781d4f4c4``
+   * - ``outwash_blm_typ.spef``
+     - 82,622,876
+     - ``a1b2c646c10d17555a6e74fbdab5c333589b307de8305fccf1947dabff42ceb1``
+
+The files under ``eco/`` are the ECO's, built by ``make eco-layout`` and
+``make eco-signoff``. The small views equal the committed ones under
+``views/``.
