@@ -557,8 +557,20 @@ def trajectory(words, preset, gains):
 
 
 # runs
+# The workload's energy write starts 180 slots before the level-9 block end (stream word level9_end).
+# Its 48th SCLK edge comes 190.4 slots into the frame; after the crossing into the core clock the
+# 18-cycle cache reload then starts in the write-back of the block end's nine levels and ends in the
+# staging pass that follows it, and the reload calls a second staging pass at once (specification,
+# Power grid). The power window opens 200 slots (5.0 us) before the block end and closes 200
+# slots after it.
+ENERGY_LEAD_SLOTS = 180
+POWER_BEFORE_SLOTS = 200
+POWER_AFTER_SLOTS = 200
+
+
 def workload():
-    """Sustained peak: every channel in the top range, an energy step and a level-9 block end."""
+    """Sustained peak: every channel in the top range, and an energy step whose cache reload falls in
+    the write-back and staging of a level-9 block end."""
     plan = Plan("workload", seed=11, turn=PKG["TURN_DEFAULT"])
     plan.reset_values()
     rng = plan.random
@@ -593,11 +605,16 @@ def workload():
     plan.watch(3, WATCH_HOLD)
     plan.clear_status()
     plan.wait_slot(300)
-    plan.emit(OP["FIGURE_TIME"], 0)
     plan.emit(OP["SNAP"], 0)
     plan.time += 4 * FRAME_NS
-    plan.wait_slot(1500)
+    # the heaviest draw: the energy write's cache reload runs while the level-9 block end is written
+    # back and staged, and calls a second staging pass. The power window holds all of it.
+    plan.wait_slot(level9_end - POWER_BEFORE_SLOTS)
+    plan.emit(OP["FIGURE_TIME"], 0)
+    plan.wait_slot(level9_end - ENERGY_LEAD_SLOTS)
     plan.energy(energies[1])
+    plan.wait_slot(level9_end + POWER_AFTER_SLOTS)
+    plan.emit(OP["FIGURE_TIME"], 1)
     plan.read(register("STATUS"), status_bit("RELOAD_DONE"), status_bit("RELOAD_DONE") | LINK_BITS)
     plan.wait_slot(level9_end + 40)
     for channel in (0, 5):
@@ -607,7 +624,6 @@ def workload():
     plan.emit(OP["SNAP"], 1)
     plan.time += 4 * FRAME_NS
     plan.emit(OP["THROUGHPUT"], 0, 1)
-    plan.emit(OP["FIGURE_TIME"], 1)
     plan.read(register("PERMIT"), 0x7, 0x3F)
     plan.read(register("STATUS"), 0, status_bit("TRIP") | LINK_BITS | status_bit("PERMIT_A_DROP")
               | status_bit("PERMIT_B_DROP"))

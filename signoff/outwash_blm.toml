@@ -233,14 +233,15 @@ built = "$views/outwash_blm_bist.txt"
 
 # power
 
-# The workload's power over 10 us slices (make power-report) peaks from 960 to 980 us, after the
-# energy step, with the level-9 block end and every channel in the top range, at 5 % over the stream's
-# average. The power and the IR drop are taken over those slices.
+# The window is the workload run's own: it prints power_from_ns and power_to_ns 200 slots (5 us)
+# before and after the level-9 block end, whose write-back and staging pass take the energy step's
+# cache reload with every channel in the top range (the heaviest draw of the requirements, Physical).
+# make workload-events shows the events inside it; make power-report gives its slices.
 
 [power]
 workload = "test=workload"
-from_ns = 960000
-to_ns = 980000
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 
 # the kit's extra DRC rules run on one core for well over an hour on this die; they are
 # left out as the release bars leave them out for a block of over 10,000 cells
