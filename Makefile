@@ -53,6 +53,7 @@ include scripts/reports.mk
 include scripts/integration.mk
 include scripts/test_mode_exit.mk
 include scripts/mutant_proofs.mk
+include scripts/workload_events.mk
 
 all: synth $(SIGNOFF_INPUTS)
 
@@ -108,7 +109,7 @@ model-check:
 	@echo "model-check: a changed case fails as it must"
 
 # continuous integration
-test: signoff-ci model-check equiv-placed early check-floorplan check-selftest
+test: signoff-ci model-check workload-events equiv-placed early check-floorplan check-selftest
 
 clean:
 	rm -rf $(BUILD)/syn $(BUILD)/signoff $(BUILD)/signoff_ci $(BUILD)/signoff_early $(BUILD)/signoff_early_synth
