@@ -257,6 +257,7 @@ def main():
     parser.add_argument("--script", required=True)
     parser.add_argument("--slice-ns", type=float, default=10000.0)
     parser.add_argument("--setup-slices", type=int, default=3)
+    parser.add_argument("--fine-ns", type=float, default=0.0, help="fine slices across the sign-off window")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--design-power-mw", type=float, default=150.0, help="the grid's design value")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each simulation")
@@ -294,6 +295,13 @@ def main():
         first = (anchor // args.slice_ns - 2) * args.slice_ns
         slices = slice_edges(0.0, end, first, args.slice_ns, args.setup_slices)
         runs = [("window", *window)] + [(f"slice{index:02d}", *edges) for index, edges in enumerate(slices)]
+        fine = []
+        if args.fine_ns > 0:
+            edge = window[0]
+            while edge < window[1] - args.fine_ns / 2:
+                fine.append((f"fine{len(fine):02d}", edge, min(edge + args.fine_ns, window[1])))
+                edge += args.fine_ns
+        runs += fine
         with ThreadPoolExecutor(max_workers=args.jobs) as pool:
             saifs = list(pool.map(lambda entry: simulate(args, *entry), runs))
         for (label, start, stop), path in zip(runs, saifs):
@@ -369,8 +377,9 @@ def main():
                             ["Unit", "Flops", "Clock gates", "Other cells", "Total"], rows)
 
     rows = []
-    peak = max((label for label, *_ in runs[1:]), key=lambda label: groups[label]["Total"][3])
-    for label, start, stop in runs[1:]:
+    coarse = [entry for entry in runs[1:] if not entry[0].startswith("fine")]
+    peak = max((label for label, *_ in coarse), key=lambda label: groups[label]["Total"][3])
+    for label, start, stop in coarse:
         inside = "inside" if start >= window[0] and stop <= window[1] else \
             "partly" if start < window[1] and stop > window[0] else ""
         values = groups[label]
@@ -379,6 +388,20 @@ def main():
     slice_table = list_table("Workload power over the whole run in slices (mW)",
                              ["Slice (us)", "Registers", "Combinational", "Clock", "Memories", "Total",
                               "Sign-off window"], rows)
+
+    fine_table = ""
+    fine_peak = None
+    if fine:
+        fine_peak = max((label for label, *_ in fine), key=lambda label: groups[label]["Total"][3])
+        rows = []
+        for label, start, stop in fine:
+            values = groups[label]
+            rows.append([f"{start / 1000:.1f} to {stop / 1000:.1f}", *(mw(values[group][3]) for group in GROUPS[:4]),
+                         f"**{mw(values['Total'][3])}**" if label == fine_peak else mw(values["Total"][3]),
+                         f"{100 * (values['Total'][3] / total - 1):+.1f}"])
+        fine_table = list_table(f"The sign-off window in {args.fine_ns / 1000:g} us slices (mW)",
+                                ["Slice (us)", "Registers", "Combinational", "Clock", "Memories", "Total",
+                                 "On the window (%)"], rows) + "\n"
 
     peak_start, peak_stop = next((start, stop) for label, start, stop in runs if label == peak)
     held = peak_start >= window[0] and peak_stop <= window[1]
@@ -389,17 +412,23 @@ def main():
              f"{'inside' if held else 'outside'} the window, {100 * (peak_power / total - 1):+.1f} % on the window",
              f"1.25 times the peak slice: {1.25 * peak_power:.1f} mW, {100 * 1.25 * peak_power / args.design_power_mw:.0f} % "
              f"of the grid's design value of {args.design_power_mw:.0f} mW"]
+    if fine_peak:
+        fine_start, fine_stop = next((start, stop) for label, start, stop in fine if label == fine_peak)
+        fine_power = groups[fine_peak]["Total"][3]
+        lines.append(f"highest {args.fine_ns / 1000:g} us slice {fine_start:.0f} to {fine_stop:.0f} ns: {fine_power:.2f} mW, "
+                     f"{100 * (fine_power / total - 1):+.1f} % on the window")
     worst = min(annotation.values(), key=lambda entry: entry[0] / entry[1])
     lines.append(f"nets annotated from the simulation: at least {worst[0]:,} of {worst[1]:,}")
     with open(os.path.join(args.work, "power.rst"), "w") as out:
         out.write("\n".join(f"- {line}" for line in lines) + "\n\n")
-        out.write(f"{window_table}\n{span_table}\n{class_table}\n{unit_table}\n{slice_table}")
+        out.write(f"{window_table}\n{span_table}\n{class_table}\n{unit_table}\n{slice_table}\n{fine_table}")
     with open(os.path.join(args.work, "slices.tsv"), "w") as out:
         out.write("label\tfrom_ns\tto_ns\t" + "\t".join(GROUPS) + "\ttotal_mw\n")
         for label, start, stop in [("whole", 0.0, end)] + runs:
             out.write(f"{label}\t{start:.0f}\t{stop:.0f}\t"
                       + "\t".join(f"{groups[label][group][3]:.4f}" for group in GROUPS + ["Total"]) + "\n")
-    print(f"power-report: {'; '.join(lines[:3])}; tables in {os.path.join(args.work, 'power.rst')}")
+    print(f"power-report: {'; '.join(lines[:3] + lines[4:5] if fine_peak else lines[:3])}; "
+          f"tables in {os.path.join(args.work, 'power.rst')}")
     return 0
 
 

@@ -15,16 +15,28 @@ REPORT_LIBS_FAST = $(call report_libs,fast_1p32V_m40C,fast_1p32V_3p6V_m40C,fast_
 # power over the workload run: the sign-off window, the whole run and slices of it
 POWER_DIR := $(BUILD)/power
 POWER_SLICE_NS ?= 10000
-POWER_JOBS ?= 3
+POWER_FINE_NS ?= 1000
+POWER_JOBS ?= 4
 
-.PHONY: power-report path-report
+.PHONY: power-report power-peak path-report
 power-report: SIM_THREADS = 1
 power-report: $(CELL_MODELS)
 	python3 scripts/power_slices.py --design design.json --signoff $(SIGNOFF_CONFIG) --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) \
 	  --spef $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef --libs $(REPORT_LIBS_TYPICAL) --lef $(CHECK_LEFS) \
 	  --sdc $(SDC_FUNC) --models $(SIM_MODELS) --simulator "$(CHECK_SIM)" --activity "$(SIM_ACTIVITY)" \
 	  --until "$(SIM_UNTIL)" --runner "$(REPORT_RUNNER) $(REPORT_THREADS)" --script scripts/power_report.tcl \
-	  --slice-ns $(POWER_SLICE_NS) --jobs $(POWER_JOBS) --work $(POWER_DIR)
+	  --slice-ns $(POWER_SLICE_NS) --fine-ns $(POWER_FINE_NS) --jobs $(POWER_JOBS) --work $(POWER_DIR)
+
+# The sign-off's power and IR drop over the highest fine slice of the report alone, in a folder of
+# its own. It reads the layout and the slices as they stand.
+POWER_PEAK_DIR := $(BUILD)/power_peak
+POWER_PEAK_CORES ?= 6
+
+power-peak:
+	@mkdir -p $(POWER_PEAK_DIR)
+	python3 scripts/power_peak.py --signoff $(SIGNOFF_CONFIG) --slices $(POWER_DIR)/slices.tsv \
+	  --out $(POWER_PEAK_DIR)/$(TOP).toml
+	signoff run $(POWER_PEAK_DIR)/$(TOP).toml -j $(POWER_PEAK_CORES) --only power,ir --out $(BUILD)/signoff_peak
 
 # worst paths at the sign-off's corners: setup at slow in func and bist, hold at fast in func and
 # scan, and the permit and interrupt pads' clock-to-pad at slow
