@@ -1,13 +1,11 @@
 #!/usr/bin/env python3
-"""Writes a copy of the sign-off configuration whose power window is the highest fine slice of
-make power-report (slices.tsv), for a sign-off run of power and IR drop over that slice alone."""
 import argparse
 import re
 import sys
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="a sign-off configuration whose power window is the highest fine slice")
     parser.add_argument("--signoff", required=True, help="the sign-off configuration")
     parser.add_argument("--slices", required=True, help="slices.tsv of make power-report")
     parser.add_argument("--out", required=True, help="the configuration to write")

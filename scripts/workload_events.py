@@ -1,17 +1,4 @@
 #!/usr/bin/env python3
-"""Times of the heaviest draw's events in the workload run, and the check that they coincide.
-
-The requirements (Physical) define the heaviest draw as a sustained loss on all channels in the top
-range while an energy step reloads the threshold cache and the longest window rolls over. This runs
-the workload on the RTL through scripts/workload_events_tb.sv, which holds the testbench unchanged,
-and fails unless, in each lane:
-- the testbench passes and prints the power window (power_from_ns, power_to_ns);
-- a block end completes all nine levels (the level-9 rollover), with its write-back and the
-  staging pass that follows it;
-- the cache reload of the energy step overlaps both that write-back and that staging pass;
-- the window holds the energy write's SPI frame, the block end's pop and the last staging pass that
-  the two call.
-It prints each event with its time, for the specification's power section."""
 import argparse
 import json
 import os
@@ -50,6 +37,8 @@ def overlaps(a_from, a_to, b_from, b_to):
     return a_from <= b_to and b_from <= a_to
 
 
+# in each lane the cache reload must overlap both the level-9 write-back and the staging pass after
+# it, and the power window must hold everything from the energy write's frame to the last staging pass
 def judge(events, figures, log):
     problems = []
     rows = []
@@ -120,7 +109,7 @@ def judge(events, figures, log):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="events of the heaviest draw in the workload run")
     parser.add_argument("--design", required=True)
     parser.add_argument("--signoff", required=True, help="sign-off configuration, for the bench's memory models")
     parser.add_argument("--models", nargs="+", required=True, help="kit cell, pad and memory models")

@@ -1,10 +1,6 @@
 `timescale 1ns / 1ps
 
-// Runs the testbench unchanged and prints, from inside the design, when the events of the heaviest
-// draw happen in each lane: the energy write's arrival in the core clock, the threshold cache
-// reload, the pop of a block end with the levels that it completes, and the cascade's write-back and
-// staging passes. The SPI frame starts come from the chip's pins. scripts/workload_events.py reads
-// the EVENT lines.
+// the testbench as it stands, with events inside the design printed for make workload-events
 module workload_events_tb;
 
   blm_tb bench ();
