@@ -111,3 +111,12 @@ parentheses; the rows before the frozen layout give only the second.
      - 0
      - 1.085
      - 08-release
+   * - release 1.0.1: workload at the heaviest draw, from a clean checkout
+     - GDS, full sign-off and release runs
+     - +0.452
+     - 0
+     - +0.047
+     - 9 (0 short)
+     - 0
+     - 1.085
+     - 09-release-1.0.1

@@ -1,8 +1,8 @@
 name,figure,value
 outwash_blm,bench_cycles_per_slot,3
 outwash_blm,bench_lost_slots,0
-outwash_blm,bench_power_from_ns,905822
-outwash_blm,bench_power_to_ns,1.0199e+06
+outwash_blm,bench_power_from_ns,955199
+outwash_blm,bench_power_to_ns,965178
 outwash_blm,cell_area_um2,1.08515e+06
 outwash_blm,core_area_um2,3.95016e+06
 outwash_blm,die_area_um2,7.557e+06
@@ -11,7 +11,7 @@ outwash_blm,exceptions,26
 outwash_blm,hold_slack_ns,0.04656
 outwash_blm,max_delays_ns,8.316
 outwash_blm,period_ns,8.316
-outwash_blm,power_mw,59.3909
+outwash_blm,power_mw,59.2085
 outwash_blm,setup_slack_ns,0.452346
 outwash_blm,synth_cells,39373
 outwash_blm,timed_endpoints,104268
