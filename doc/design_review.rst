@@ -261,6 +261,27 @@ sign-off checks by their name in the sign-off command.
      - ``test-mode-exit`` (fails on both unrestricted exits, passes on two
        restricted ones); ``test_mode`` (each of three exits follows the
        restriction with the toggles apart, and its check frame is written)
+   * - S13
+     - The sign-off's power and IR drop did not measure the heaviest draw
+       that the requirements define. The workload wrote the energy step 27 us
+       before the level-9 block end, and the window was fixed at 960 to
+       980 us, which held the block end but not the cache reload, so the
+       three events never fell in one analysis. The window was also fixed
+       in the configuration, apart from the run whose events it was meant to
+       hold.
+     - medium
+     - The energy write starts 180 slots before the level-9 block end, so
+       that its cache reload overlaps the write-back and the staging pass
+       of that block end. The run prints its own window, 200 slots either
+       side, and the sign-off takes it by the figures' names. The highest
+       1 us slice of the window is analysed too and held against the
+       target (specification, Heaviest draw).
+     - ``workload-events`` (reload overlaps the level-9 write-back and its
+       staging pass in both lanes, all inside the window; fails on the
+       workload of release 1.0); sign-off ``power`` and ``ir`` over the
+       run's window on the final and the ECO database (run record Release
+       1.0.1); ``power-peak`` (sign-off ``power`` and ``ir`` over the highest
+       1 us slice)
 
 The review also recomputed, without finding a fault, the memory read paths of
 all three macro types with a register at the pins (about 1 ns of slack), the

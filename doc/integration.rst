@@ -29,10 +29,16 @@ Supplies and pads
      - supplies the pad drivers and receivers
 
 The core grid was sized for 150 mW (125 mA), a vectorless estimate of the
-placed design, which puts about 25 mA on each core supply pad. The sign-off's
-power analysis of the testbench's peak workload on the final database gives
-59.4 mW and a static drop of 0.364 %. The drop is specified with the pads on
-the north and east edges only, so no pad may be left unbonded. Every signal pad
+placed design, which puts about 25 mA on each core supply pad. The heaviest
+draw that the requirements define, every channel in the top range while an
+energy step reloads the threshold cache and the level-9 window rolls over, is
+made by the testbench's workload run. On the final database the sign-off
+gives 59.2 mW and a static drop of 0.363 % over the run's 10 us window
+around it, and 75.9 mW and 0.441 % over its highest 1 us slice. The core
+supply should be planned for the slice's figure, about 63 mA, or 13 mA on each
+core supply pad. While the chip is configured with the lanes stopped it draws
+about 24 mW. The drop is specified with the pads on the north and east
+edges only, so no pad may be left unbonded. Every signal pad
 is a plain 3.3 V input (``sg13g2_IOPadIn``) or a 16 mA output
 (``sg13g2_IOPadOut16mA``). The outputs are timed into 10 pF, so board traces
 and loads on ``permit_a``, ``permit_b``, ``irq`` and ``spi_miso`` must stay

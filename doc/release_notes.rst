@@ -1,6 +1,106 @@
 Outwash-BLM release notes
 =========================
 
+Release 1.0.1
+-------------
+
+Release 1.0.1 measures power and IR drop at the heaviest draw that the
+requirements define, a sustained loss on all channels in the top range while
+an energy step reloads the threshold cache and the longest window rolls over.
+Only the testbench's workload run and the sign-off's power window change. The
+RTL, the layout, the outline and the hand-off views are those of release 1.0.
+
+The figures of this release come from the release run (run record Release
+1.0.1) of commit 7f9e2c1: ``make signoff SIGNOFF_FLAGS=--record`` from a
+clean checkout, ``signoff run --release`` on the design and on the ECO in the
+same build, then ``make power-report``, ``make power-peak`` and ``make
+workload-events`` on that build. The commits after it change documents,
+comments in own scripts and an option of the layout picture, none of which
+the layout or the sign-off run reads. The release is **not signed off**.
+
+Changes
+~~~~~~~
+
+- The workload's energy write starts 180 slots before the level-9 block end,
+  so that its 18-cycle cache reload overlaps the write-back of the nine levels
+  and the staging pass after it (specification, Heaviest draw). The stream,
+  the trace and the run's other checks are unchanged.
+- The run prints its power window, 200 slots before and after the block end,
+  and the sign-off takes the window from those figures, so that
+  ``runs/signoff.csv`` records the window that the check uses.
+- ``make workload-events`` prints the events from inside the RTL and fails
+  unless they coincide and lie in the window. It is part of ``make test``.
+- ``make power-report`` adds 1 us slices over the window, and ``make
+  power-peak`` runs the sign-off's power and IR checks over the highest of
+  them.
+- Design review finding S13.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Design
+     - Metal-only ECO
+   * - ``make signoff SIGNOFF_FLAGS=--record``
+     - SIGNOFF OPEN, 28 passed; open: mutants
+     - SIGNOFF OPEN, 29 passed; open: mutants
+   * - ``signoff run --release``
+     - SIGNOFF FAIL, 29 passed; failed: mutants
+     - SIGNOFF FAIL, 30 passed; failed: mutants
+
+Bench 18 of 18, coverage 99.1 % of lines and 98.9 % of branches, gatesim 24
+of 24 on both netlists, and mutants 25 of 30 with 20 of 20 in control logic,
+the same five survivors as in release 1.0.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.0.1
+   * - sign-off window
+     - 960 to 980 us, fixed
+     - 955.2 to 965.2 us, the run's own
+   * - power over the window, design and ECO
+     - 59.39 mW, 59.39 mW
+     - 59.21 mW, 59.21 mW
+   * - static drop over the window, design and ECO
+     - 0.364 %, 0.364 %
+     - 0.363 %, 0.363 %
+   * - power over the highest 1 us slice
+     - not measured
+     - 75.9 mW (960.2 to 961.2 us)
+   * - static drop over that slice
+     - not measured
+     - 0.441 %, 0.55 % at 1.25 times the power, against 2 %
+
+Views
+~~~~~
+
+Every view listed under release 1.0 below, of the design and of the ECO,
+was built again by the release run and has the same size and SHA-256.
+
+Open items
+~~~~~~~~~~
+
+- Mutants, design and ECO: 25 of 30 caught against 26, the same survivors as
+  in release 1.0. The sign-off's proof command still runs under its fixed
+  CPU and conflict limits (checked again with its version 1.6d), so the
+  pending row stays a row of the tool's.
+- Over the 10 us window the power analysis counts the threshold and cascade
+  memories, which only the coincidence wakes, at 0.1 mW, since it takes a
+  memory's access power from the state of its pins over the time analysed.
+  The highest 1 us slice, analysed apart, is the figure held against the
+  target.
+- The first SPI frame after ``test_mode`` falls and the kit's extra DRC rules
+  stand as in release 1.0.
+
 Release 1.0
 -----------
 
@@ -18,7 +118,7 @@ own scripts that neither the layout nor the sign-off run reads. The release
 is **not signed off**.
 
 Contents
---------
+~~~~~~~~
 
 - RTL of every unit, frozen, with the reference model and the testbench.
 - Constraints of the functional, scan and BIST modes.
@@ -36,7 +136,7 @@ Contents
   eco-layout`` (see Views).
 
 Verdicts
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -55,7 +155,7 @@ Every check but the mutant check passes on both databases. The project's own
 scripts pass on both.
 
 Targets
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -122,7 +222,7 @@ Targets
      - 21 base layers identical, 0 cells added, removed, moved or resized
 
 Open items
-----------
+~~~~~~~~~~
 
 - Mutants, design and ECO: 25 of 30 caught against 26. The sign-off's proofs
   stop at a fixed CPU limit that its patience setting does not raise, so
@@ -140,7 +240,7 @@ Open items
   rest.
 
 Views
------
+~~~~~
 
 Built by the release run. The GDS is written without time stamps, and a build
 of the working tree gave the same SHA-256 for every file below.

@@ -936,53 +936,132 @@ currents on their areas gives 7.0 mV on VDD and 7.2 mV on VSS, worst in the
 south-west corner, farthest from the pads. The rails, via stacks and memory
 grid add about 0.4 mV, so the estimate is 7.5 mV, 39 % of the budget. Straps of
 2.2 um at 75.6 um with a 10 um ring would give 19.5 mV. These figures are
-estimates. The sign-off IR check on the final database takes its power from the
-testbench workload run, averaged over its two highest 10 us slices, from 960 to
-980 us. There every channel is in the top range, the energy step has reloaded
-the threshold cache and the level-9 block has ended. At 59.4 mW the check gives
-0.364 % (4.4 mV) on VSS and 0.357 % on VDD, with the supply pads as the only
-sources. The workload puts the energy step 27 us before the level-9 block end,
-so the two never fall in one slice. Their sum is estimated as the highest
-slice plus the energy step's rise over the slices before it (1.2 mW), 60.3 mW,
-which would give about 0.37 %.
+estimates.
 
-``make power-report`` repeats the power analysis at the typical corner with the
-sign-off's parasitics and the activity of the same run on the final netlist,
-and gives 56.3 mW for the stream's average from 905.8 to 1019.9 us. The clock network is the tree with its trunk
-and memory clock chains (12.3 mW) and the 172 clock gates. The six channel
-memories, accessed in every cycle, draw 2.0 mW each, while the threshold and
-cascade memories are idle outside a reload or a block end. Of the logic the
-cascade draws most (7.9 mW), then the range merge (4.1 mW), the short window
-(3.7 mW) and the comparison (3.5 mW). The spare groups draw 0.9 mW through
-their clocked flops.
+Heaviest draw
+~~~~~~~~~~~~~
 
-.. list-table:: Workload power over the stream, 905.8 to 1019.9 us
+The requirements (Physical) name the heaviest draw: a sustained loss on all
+channels in the top range while an energy step reloads the threshold cache and
+the longest window rolls over. The testbench's ``workload`` run makes it. Every
+channel counts 15 in every slot, and the slot counter is preset so that stream
+word 2600 ends a block of all nine cascade levels. The energy write (ENERGY
+from 6 to 7) starts 180 slots before that word, so that its 48th SCLK edge and
+the crossing into the core clock start the 18-cycle cache reload inside the
+write-back of the nine levels. The reload ends inside the staging pass that
+follows the write-back, and since the thresholds changed under that pass, the
+cascade runs a second staging pass at once. The run prints ``power_from_ns``
+and ``power_to_ns`` when the stream sends words 2400 and 2800, and the
+sign-off's ``[power]`` takes its window from those two figures, so the window
+moves with the workload. ``make workload-events`` runs the workload on the RTL
+with a wrapper that prints these events from inside the design, and fails
+unless, in each lane, the reload overlaps both the write-back and its staging
+pass and the window holds them all. Both lanes give the same times.
+
+.. list-table:: Events of the heaviest draw in the workload run (both lanes)
+   :header-rows: 1
+
+   * - Event
+     - Slot
+     - Time (us)
+   * - power window opens (``power_from_ns``)
+     - stream word 2400 sent
+     - 955.199
+   * - energy write, SPI frame starts
+     - stream word 2420 sent
+     - 955.698
+   * - level-9 block end pops from the FIFOs
+     - stream word 2600, slot count 16,777,215
+     - 960.269
+   * - write-back of its nine levels
+     - the following 9 slots
+     - 960.336 to 960.577
+   * - ENERGY reaches the core clock, cache reload of 18 words
+     - cycle 19 of the write-back to cycle 9 of the staging pass
+     - 960.494 to 960.660
+   * - staging pass after the write-back
+     - 9 slots
+     - 960.585 to 960.835
+   * - staging pass after the reload
+     - 9 slots
+     - 960.810 to 961.059
+   * - power window closes (``power_to_ns``)
+     - stream word 2800 sent
+     - 965.178
+
+The sign-off window is 10 us long, 1,200 core cycles. A static analysis
+solves the grid once, for the current of each cell averaged over the window,
+and stands for a draw that has lasted long against the supply network's own
+response. The on-chip decoupling smooths the current over a few cycles, and
+after that the average comes through the pads. The window holds the energy write
+from its frame on, the 0.8 us of the coincidence and 4 us of the stream after
+it, so a shift of the events by a few slots leaves them inside. Its length is
+that of the slices from which the window of release 1.0 was taken, so the
+figures compare. The coincidence itself lasts 0.8 us, about 95 cycles, and
+draws about 17 mW more than the stream, 11 nC over its length. To hold that
+within the static drop the core would need microfarads of decoupling, far more
+than a core of 4 mm2 holds, so the burst's current also comes through the pads,
+and its drop is close to the static drop of its own slice. The sign-off
+therefore also runs power and IR drop over the highest 1 us slice of the
+window (``make power-peak``), and that figure is the one to hold against the
+target.
+
+On the final database the sign-off gives 59.2 mW over the window and 0.363 %
+(4.4 mV) of drop, with the supply pads as the only sources. Over the highest
+1 us slice, 960.2 to 961.2 us, it gives 75.9 mW and 0.441 % (5.3 mV). At 1.25
+times that power the drop scales to 0.55 %, against the target of 2 %.
+
+``make power-report`` repeats the power analysis at the typical corner with
+the sign-off's parasitics and the activity of the same run on the final
+netlist, in 10 us slices over the whole run and 1 us slices over the window.
+It gives 58.9 mW over the window and 75.2 mW in the highest 1 us slice, where the memories rise from 11.9 to 26.1 mW as the threshold memories
+read 18 words and the cascade memories serve the write-back and both staging
+passes. In every other 1 us slice of the window the chip draws 58.1 to
+58.5 mW. The slices are analysed apart, and the analysis takes a memory's
+access power from the state of its pins over the time analysed, so ten 1 us
+slices do not average to the window: they give 60.0 mW against 58.9 mW. Over
+the whole window the threshold and cascade memories read 0.10 mW, against
+about 14 mW in their own 1 us slice. This is a further reason to hold the
+highest slice, and not the window, against the target.
+
+The clock network is the tree with its trunk and memory clock chains
+(12.3 mW in the window) and the 172 clock gates. The six channel memories,
+accessed in every cycle, draw 2.1 mW each. Of the logic the cascade draws most
+(9.6 mW), then the range merge (4.1 mW), the comparison (4.0 mW) and the
+short window (3.8 mW). The spare groups draw 0.9 mW through their clocked
+flops.
+
+.. list-table:: Workload power in the sign-off window, 955.2 to 965.2 us (power report)
    :header-rows: 1
 
    * - Group
-     - Power (mW)
+     - Window (mW)
+     - Highest 1 us slice (mW)
    * - registers
-     - 19.6
+     - 21.0
+     - 22.7
    * - combinational logic
-     - 11.5
+     - 12.5
+     - 13.0
    * - clock network
      - 12.7
+     - 13.2
    * - memories
-     - 12.3
+     - 12.5
+     - 26.1
    * - pads
-     - 0.2
+     - 0.1
+     - 0.1
    * - **total**
-     - **56.3**
+     - **58.9**
+     - **75.2**
 
-In 10 us slices of the whole run the power is 24 mW while the chip is
-configured over SPI with the lanes stopped, and 55 to 59 mW while the lanes
-run. The highest slices, 59.1 mW from 960 to 980 us, come around the level-9
-block end and after the energy step, where the cascade's staged bounds change
-in every staging pass. They stand 5 % above the stream's average, so the
-sign-off takes its power over them (59.4 mW in its own analysis). Over the
-whole run the average is 26.5 mW, the figure of the first full sign-off, whose
-configuration set no window. At 1.25 times the highest slice, 74 mW, the design
-uses half of the grid's design value of 150 mW.
+In slices of the whole run the power is 23 to 26 mW while the chip is
+configured over SPI with the lanes stopped (three slices of 310 us), and 54.6
+to 59.6 mW in 10 us slices while the lanes run; the highest of these, 960 to
+970 us, holds the coincidence. Over the whole run the average is 26.5 mW, the figure of the first full sign-off,
+whose configuration set no window. At 1.25 times the highest 1 us slice,
+94 mW, the design uses 63 % of the grid's design value of 150 mW.
 
 The TopMetal2 straps stay below 5 um, so the kit's rule TM2.bR, 5 um between
 TopMetal2 lines wider than 5 um that run side by side for over 50 um, applies
@@ -1104,8 +1183,10 @@ sums follow in closed form) and time their accesses against the pins.
    * - Run
      - Covers
    * - ``workload``
-     - every channel in the top range, an energy step and a level-9 block end;
-       prints ``cycles_per_slot`` and ``lost_slots``
+     - every channel in the top range, and an energy step whose cache reload
+       falls in the write-back and staging of a level-9 block end (Heaviest
+       draw); prints ``cycles_per_slot``, ``lost_slots`` and the power window
+       ``power_from_ns`` and ``power_to_ns``
    * - ``windows``
      - every window level against the model, with level-1, 2, 3 and 9 block
        ends, masks and TRIP
