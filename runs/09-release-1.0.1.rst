@@ -346,6 +346,122 @@ typical corner with the sign-off's parasitics.
      -
      - **58.89**
 
+.. list-table:: Workload power over the whole run in slices (mW)
+   :header-rows: 1
+
+   * - Slice (us)
+     - Registers
+     - Combinational
+     - Clock
+     - Memories
+     - Total
+     - Sign-off window
+   * - 0.0 to 310.0
+     - 13.02
+     - 1.21
+     - 9.67
+     - 0.02
+     - 23.94
+     -
+   * - 310.0 to 620.0
+     - 12.86
+     - 1.21
+     - 9.50
+     - 0.01
+     - 23.61
+     -
+   * - 620.0 to 930.0
+     - 13.53
+     - 2.36
+     - 10.00
+     - 0.32
+     - 26.26
+     -
+   * - 930.0 to 940.0
+     - 20.80
+     - 11.18
+     - 12.66
+     - 12.14
+     - 56.91
+     -
+   * - 940.0 to 950.0
+     - 20.85
+     - 11.16
+     - 12.68
+     - 12.37
+     - 57.19
+     -
+   * - 950.0 to 960.0
+     - 21.02
+     - 11.82
+     - 12.67
+     - 12.09
+     - 57.73
+     - partly
+   * - 960.0 to 970.0
+     - 21.13
+     - 12.76
+     - 12.74
+     - 12.80
+     - **59.57**
+     - partly
+   * - 970.0 to 980.0
+     - 21.01
+     - 12.77
+     - 12.71
+     - 12.37
+     - 59.06
+     -
+   * - 980.0 to 990.0
+     - 18.39
+     - 11.24
+     - 12.69
+     - 12.12
+     - 54.64
+     -
+   * - 990.0 to 1000.0
+     - 18.45
+     - 11.29
+     - 12.71
+     - 12.36
+     - 55.02
+     -
+   * - 1000.0 to 1010.0
+     - 18.41
+     - 11.29
+     - 12.69
+     - 12.10
+     - 54.73
+     -
+   * - 1010.0 to 1020.0
+     - 18.46
+     - 11.42
+     - 12.71
+     - 12.45
+     - 55.27
+     -
+   * - 1020.0 to 1030.0
+     - 18.41
+     - 11.33
+     - 12.69
+     - 12.09
+     - 54.68
+     -
+   * - 1030.0 to 1040.0
+     - 11.81
+     - 4.80
+     - 8.33
+     - 1.08
+     - 26.16
+     -
+   * - 1040.0 to 1052.0
+     - 10.64
+     - 3.65
+     - 7.58
+     - 0.71
+     - 22.75
+     -
+
 .. list-table:: The sign-off window in 1 us slices (mW)
    :header-rows: 1
 
