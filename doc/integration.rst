@@ -757,6 +757,14 @@ project's records list, and each row can be removed or changed on its own.
        before the frame's request. ``make test-mode-exit`` breaks both
        conditions and fails.
      - Outwash-BLM interface, Test mode; Outwash-BLM design review, S12
+   * - power over the sign-off window
+     - Over the workload's 10 us window the power analysis counts the
+       threshold and cascade memories, which only the coincidence of the
+       heaviest draw wakes, at 0.1 mW, since it takes a memory's access power
+       from the state of its pins over the time analysed. The highest 1 us
+       slice, analysed apart, gives 75.9 mW against 59.2 mW over the window,
+       and the core supply is to be planned for it.
+     - Outwash-BLM specification, Heaviest draw
 
 Hand-off views
 --------------
