@@ -31,3 +31,9 @@ set_input_delay -clock clk -max 10.0 $tester_inputs
 set_input_delay -clock clk -min 0.0 $tester_inputs
 set_output_delay -clock clk -max 10.0 [all_outputs]
 set_output_delay -clock clk -min 0.0 [all_outputs]
+
+# In test mode the SPI domain runs on clk, and spi_cs_n changes after a falling edge of clk, as it
+# does after a falling edge of spi_sclk in operation. Its release of the SPI bit counter then comes
+# half a period before the next rising edge.
+set_input_delay -clock clk -clock_fall -max 10.0 [get_ports spi_cs_n]
+set_input_delay -clock clk -clock_fall -min 0.0 [get_ports spi_cs_n]

@@ -520,6 +520,7 @@ module blm_core
     .spi_miso(spi_miso),
     .rst_n(rst_n),
     .test_mode(test_mode),
+    .scan_enable(test_enable),
     .request(spi_request),
     .write(spi_write),
     .address(spi_address),

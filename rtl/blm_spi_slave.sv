@@ -5,6 +5,7 @@ module blm_spi_slave (
   output logic        spi_miso,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_enable,
 
   output logic        request,
   output logic        write,
@@ -20,6 +21,7 @@ module blm_spi_slave (
   logic        domain_rst_n;
   logic        frame_rst_n;
   logic        count_rst_n;
+  logic        count_test_rst_n;
   logic [5:0]  bit_count;
   logic [30:0] shift;
   logic        miso_q;
@@ -60,9 +62,16 @@ module blm_spi_slave (
   // once more. A simulation that starts in a random state has no other reset edge before the first
   // frame. While rst_n is low the counter may run, but the held request, the shifter and miso_q stay
   // in reset.
+  // In test mode rst_n clears the counter, and so does spi_cs_n high except in scan shift. The SPI
+  // domain, which runs on clk there, then takes frames only while spi_cs_n is low, as in operation:
+  // it makes no request between frames, and test_mode falls with the counter at 0 and the request
+  // toggle equal to the register file's acknowledge. The test arm is built from spare cells of the
+  // release 1.0 layout (an inverter, a NAND2 and a mux).
+  assign count_test_rst_n = rst_n && (scan_enable || !spi_cs_n);
+
   blm_test_mux u_count_reset_mux (
     .a0(!(rst_n && (reset_hold || spi_cs_n))),
-    .a1(rst_n),
+    .a1(count_test_rst_n),
     .select(test_mode),
     .y(count_rst_n)
   );

@@ -1,0 +1,64 @@
+diff --git b/constraints/scan.sdc a/constraints/scan.sdc
+index 665a176..f33db53 100644
+--- b/constraints/scan.sdc
++++ a/constraints/scan.sdc
+@@ -31,9 +31,3 @@ set_input_delay -clock clk -max 10.0 $tester_inputs
+ set_input_delay -clock clk -min 0.0 $tester_inputs
+ set_output_delay -clock clk -max 10.0 [all_outputs]
+ set_output_delay -clock clk -min 0.0 [all_outputs]
+-
+-# In test mode the SPI domain runs on clk, and spi_cs_n changes after a falling edge of clk, as it
+-# does after a falling edge of spi_sclk in operation. Its release of the SPI bit counter then comes
+-# half a period before the next rising edge.
+-set_input_delay -clock clk -clock_fall -max 10.0 [get_ports spi_cs_n]
+-set_input_delay -clock clk -clock_fall -min 0.0 [get_ports spi_cs_n]
+diff --git b/rtl/blm_core.sv a/rtl/blm_core.sv
+index d957d61..4a1d054 100644
+--- b/rtl/blm_core.sv
++++ a/rtl/blm_core.sv
+@@ -520,7 +520,6 @@ module blm_core
+     .spi_miso(spi_miso),
+     .rst_n(rst_n),
+     .test_mode(test_mode),
+-    .scan_enable(test_enable),
+     .request(spi_request),
+     .write(spi_write),
+     .address(spi_address),
+diff --git b/rtl/blm_spi_slave.sv a/rtl/blm_spi_slave.sv
+index d96d745..d8c443b 100644
+--- b/rtl/blm_spi_slave.sv
++++ a/rtl/blm_spi_slave.sv
+@@ -5,7 +5,6 @@ module blm_spi_slave (
+   output logic        spi_miso,
+   input  logic        rst_n,
+   input  logic        test_mode,
+-  input  logic        scan_enable,
+ 
+   output logic        request,
+   output logic        write,
+@@ -21,7 +20,6 @@ module blm_spi_slave (
+   logic        domain_rst_n;
+   logic        frame_rst_n;
+   logic        count_rst_n;
+-  logic        count_test_rst_n;
+   logic [5:0]  bit_count;
+   logic [30:0] shift;
+   logic        miso_q;
+@@ -62,16 +60,9 @@ module blm_spi_slave (
+   // once more. A simulation that starts in a random state has no other reset edge before the first
+   // frame. While rst_n is low the counter may run, but the held request, the shifter and miso_q stay
+   // in reset.
+-  // In test mode rst_n clears the counter, and so does spi_cs_n high except in scan shift. The SPI
+-  // domain, which runs on clk there, then takes frames only while spi_cs_n is low, as in operation:
+-  // it makes no request between frames, and test_mode falls with the counter at 0 and the request
+-  // toggle equal to the register file's acknowledge. The test arm is built from spare cells of the
+-  // release 1.0 layout (an inverter, a NAND2 and a mux).
+-  assign count_test_rst_n = rst_n && (scan_enable || !spi_cs_n);
+-
+   blm_test_mux u_count_reset_mux (
+     .a0(!(rst_n && (reset_hold || spi_cs_n))),
+-    .a1(count_test_rst_n),
++    .a1(rst_n),
+     .select(test_mode),
+     .y(count_rst_n)
+   );
