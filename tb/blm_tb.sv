@@ -50,6 +50,8 @@ module blm_tb;
   `include "blm_tb_recompare.svh"
 
   always @(scan_out) if (rst_n === 1'b1 && test_mode === 1'b0 && scan_out !== 2'b00) fail($sformatf("scan_out is %b with test_mode low", scan_out));
+  // the scan-mode constraints let spi_cs_n change only after a falling edge of clk
+  always @(spi_cs_n) if (test_mode === 1'b1 && clk === 1'b1) fail($sformatf("spi_cs_n changed to %b while clk was high in test mode", spi_cs_n));
 
   // watchdog
   real watchdog_us = 20000.0;
@@ -83,6 +85,7 @@ module blm_tb;
       "clear": run_clear();
       "bounds": run_bounds();
       "test_mode": run_test_mode();
+      "test_mode_exit": run_test_mode_exit();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
