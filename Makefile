@@ -7,6 +7,8 @@ MAKEFLAGS += --no-builtin-rules
 TOP := outwash_blm
 BUILD := build
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+# the settings that both databases share: memories, modes, corners, power
+SIGNOFF_LAYOUT := signoff/$(TOP)_layout.toml
 SIGNOFF_CORES ?= 8
 # --record renews runs/signoff.csv from a whole run
 SIGNOFF_FLAGS ?=
@@ -76,6 +78,23 @@ $(PNR_DIR)/equiv.pass: $(PNR_DIR)/equiv.sha
 
 equiv-placed: $(PNR_DIR)/equiv.pass
 
+# Equivalence of release 1.1's final netlist with the RTL, test_mode free. The sign-off's own check
+# holds test_mode at 0, where the test-mode exit's change is never selected, so release 1.0's
+# netlist must differ from the RTL here.
+FINAL_EQUIV_DIR := $(BUILD)/equiv_final
+
+equiv-final: $(FINAL_NETLIST) $(BASE_PNR)/7_final.v $(NETLIST)
+	@mkdir -p $(FINAL_EQUIV_DIR)
+	$(EQUIV_RUN) $(FINAL_NETLIST) $(SYN_DIR)/stages $(FINAL_EQUIV_DIR)/final $(RTL)
+	@if $(EQUIV_RUN) $(BASE_PNR)/7_final.v $(SYN_DIR)/stages $(FINAL_EQUIV_DIR)/base $(RTL) \
+	  > $(FINAL_EQUIV_DIR)/base.log 2>&1; then cat $(FINAL_EQUIV_DIR)/base.log; \
+	  echo "equiv-final: release 1.0's netlist passed against the RTL"; exit 1; fi
+	@grep -q 'difference' $(FINAL_EQUIV_DIR)/base/equiv.log && ! grep -q 'No difference' $(FINAL_EQUIV_DIR)/base/equiv.log \
+	  || { cat $(FINAL_EQUIV_DIR)/base.log; echo "equiv-final: release 1.0's netlist failed without a difference"; exit 1; }
+	@echo "equiv-final: release 1.0's netlist differs from the RTL, as it must"
+
+.PHONY: equiv-final
+
 # sign-off
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
@@ -92,7 +111,7 @@ signoff: $(NETLIST) $(SIGNOFF_INPUTS)
 	status=0; \
 	$(MAKE) -k views check-liberty || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
-	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k checks equiv-final || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	exit $$status
@@ -109,7 +128,7 @@ model-check:
 	@echo "model-check: a changed case fails as it must"
 
 # continuous integration
-test: signoff-ci model-check workload-events equiv-placed early check-floorplan check-selftest
+test: signoff-ci model-check workload-events test-mode-exit equiv-placed early check-floorplan check-selftest
 
 clean:
 	rm -rf $(BUILD)/syn $(BUILD)/signoff $(BUILD)/signoff_ci $(BUILD)/signoff_early $(BUILD)/signoff_early_synth

@@ -1,7 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
+index ed3ae33..9524df5 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -457,7 +457,8 @@
+@@ -458,7 +458,8 @@ Registers
       - RW
       - 0
       - [0] FE_RESET_A, [1] FE_RESET_B: hold the group's capture and FIFO in
@@ -12,9 +13,10 @@ diff --git a/doc/interface.rst b/doc/interface.rst
       - TURN_LENGTH
       - RW
 diff --git a/rtl/blm_core.sv b/rtl/blm_core.sv
+index d957d61..9b4b3d0 100644
 --- a/rtl/blm_core.sv
 +++ b/rtl/blm_core.sv
-@@ -75,6 +75,7 @@
+@@ -75,6 +75,7 @@ module blm_core
    logic                spi_acknowledge;
    logic [31:0]         spi_read_data;
    logic [1:0]          fe_reset;
@@ -22,7 +24,7 @@ diff --git a/rtl/blm_core.sv b/rtl/blm_core.sv
    logic [TURN_W-1:0]   turn_length;
    logic [3:0]          energy;
    logic                energy_load;
-@@ -501,6 +502,7 @@
+@@ -501,6 +502,7 @@ module blm_core
      .link_error(link_error),
      .slot_load(slot_load),
      .bist_start(bist_start),
@@ -30,7 +32,7 @@ diff --git a/rtl/blm_core.sv b/rtl/blm_core.sv
      .hit_valid(hit_valid),
      .hit(hit),
      .permit_a(permit_a),
-@@ -539,6 +541,7 @@
+@@ -540,6 +542,7 @@ module blm_core
      .spi_acknowledge(spi_acknowledge),
      .spi_read_data(spi_read_data),
      .fe_reset(fe_reset),
@@ -39,9 +41,10 @@ diff --git a/rtl/blm_core.sv b/rtl/blm_core.sv
      .energy(energy),
      .energy_load(energy_load),
 diff --git a/rtl/blm_permit.sv b/rtl/blm_permit.sv
+index 52b6a36..e719df0 100644
 --- a/rtl/blm_permit.sv
 +++ b/rtl/blm_permit.sv
-@@ -22,6 +22,7 @@
+@@ -22,6 +22,7 @@ module blm_permit
    input  logic                link_error,
    input  logic                slot_load,
    input  logic                bist_start,
@@ -49,7 +52,7 @@ diff --git a/rtl/blm_permit.sv b/rtl/blm_permit.sv
  
    // comparison results of both lanes
    input  logic [1:0]          hit_valid,
-@@ -173,7 +174,7 @@
+@@ -173,7 +174,7 @@ module blm_permit
    always_ff @(posedge clk or negedge permit_a_rst_n) begin
      if (!permit_a_rst_n) begin
        permit_a_q <= 1'b0;
@@ -58,7 +61,7 @@ diff --git a/rtl/blm_permit.sv b/rtl/blm_permit.sv
        permit_a_q <= 1'b0;
      end else if (arm_a_q && armable_a && quiet_a) begin
        permit_a_q <= 1'b1;
-@@ -183,7 +184,7 @@
+@@ -183,7 +184,7 @@ module blm_permit
    always_ff @(posedge clk or negedge permit_b_rst_n) begin
      if (!permit_b_rst_n) begin
        permit_b_q <= 1'b0;
@@ -68,9 +71,10 @@ diff --git a/rtl/blm_permit.sv b/rtl/blm_permit.sv
      end else if (arm_b_q && armable_b && quiet_b) begin
        permit_b_q <= 1'b1;
 diff --git a/rtl/blm_regfile.sv b/rtl/blm_regfile.sv
+index fca7862..a2df52a 100644
 --- a/rtl/blm_regfile.sv
 +++ b/rtl/blm_regfile.sv
-@@ -15,6 +15,7 @@
+@@ -15,6 +15,7 @@ module blm_regfile
  
    // configuration
    output logic [1:0]             fe_reset,
@@ -78,7 +82,7 @@ diff --git a/rtl/blm_regfile.sv b/rtl/blm_regfile.sv
    output logic [TURN_W-1:0]      turn_length,
    output logic [3:0]             energy,
    output logic                   energy_load,
-@@ -360,6 +361,15 @@
+@@ -360,6 +361,15 @@ module blm_regfile
    end
  
    assign fe_reset = control;
@@ -95,20 +99,22 @@ diff --git a/rtl/blm_regfile.sv b/rtl/blm_regfile.sv
  
    logic [CHANNELS-1:0][31:0] gain_offset;
 diff --git a/tb/blm_tb.sv b/tb/blm_tb.sv
+index 0f49b46..f0a5d53 100644
 --- a/tb/blm_tb.sv
 +++ b/tb/blm_tb.sv
-@@ -48,6 +48,7 @@
+@@ -48,6 +48,7 @@ module blm_tb;
    `include "blm_tb_bist.svh"
    `include "blm_tb_test_mode.svh"
    `include "blm_tb_recompare.svh"
 +  `include "blm_tb_eco.svh"
  
    always @(scan_out) if (rst_n === 1'b1 && test_mode === 1'b0 && scan_out !== 2'b00) fail($sformatf("scan_out is %b with test_mode low", scan_out));
- 
+   // the scan-mode constraints let spi_cs_n change only after a falling edge of clk
 diff --git a/tb/blm_tb_bist.svh b/tb/blm_tb_bist.svh
+index 5a2b5d0..b28c39a 100644
 --- a/tb/blm_tb_bist.svh
 +++ b/tb/blm_tb_bist.svh
-@@ -252,4 +252,6 @@
+@@ -252,4 +252,6 @@ task automatic run_clear();
    end
    for (int channel = 0; channel < 6; channel++)
      spi_check(blm_pkg::REG_TRIP + 7'(channel), 32'hFFFF_FFFF, 32'h0);
@@ -116,7 +122,9 @@ diff --git a/tb/blm_tb_bist.svh b/tb/blm_tb_bist.svh
 +  check_permit_force("clear run");
  endtask
 diff --git a/tb/blm_tb_eco.svh b/tb/blm_tb_eco.svh
---- a/tb/blm_tb_eco.svh
+new file mode 100644
+index 0000000..4712b63
+--- /dev/null
 +++ b/tb/blm_tb_eco.svh
 @@ -0,0 +1,20 @@
 +// CONTROL[2], added by the metal-only ECO: while it is 1 both permit registers clear at every edge,
@@ -140,9 +148,10 @@ diff --git a/tb/blm_tb_eco.svh b/tb/blm_tb_eco.svh
 +  arm_both({what, ", after CONTROL[2] was cleared"});
 +endtask
 diff --git a/tb/blm_tb_spi.svh b/tb/blm_tb_spi.svh
+index 9bb360f..ecbeb00 100644
 --- a/tb/blm_tb_spi.svh
 +++ b/tb/blm_tb_spi.svh
-@@ -198,7 +198,7 @@
+@@ -198,7 +198,7 @@ task automatic run_spi();
    spi_check(blm_pkg::REG_WINDOW_DATA, 32'hFFFF_FFFF, 32'h0);
  
    // field widths: every bit written, reserved bits read 0

@@ -1,7 +1,8 @@
 # metal-only ECO: CONTROL[2] forces both permits low
-# The frozen design stays as it is. The ECO's RTL and test changes are a patch that is applied to a
-# copy of the project, whose own build folder takes the patched synthesis, the ECO layout made from
-# the frozen database, its GDS and its sign-off run.
+# Release 1.1 stays as it is. The ECO's RTL and test changes are a patch that is applied to a copy of
+# the project, whose own build folder takes the patched synthesis, the ECO layout made from release
+# 1.1's final database, its GDS and its sign-off run. The copy's make takes its final database as
+# the layout stages would make it, since the ECO stage below has written it.
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCH := eco/permit_force.patch
@@ -28,28 +29,34 @@ $(ECO_FROZEN)/7_final.odb: $(FINAL).odb $(FINAL).gds $(ECO_SRC)/.patched
 	mkdir -p $(@D)
 	cp $(FINAL).odb $(FINAL).def $(FINAL).gds $(@D)/
 
+# The register takes the group nearest to CONTROL. The permits' groups are the nearest to them
+# whose use keeps every cell within reach of a whole group: a group of the east column is the only
+# one in reach of some cells along the core's east edge (see the specification, Metal-only ECO).
+PERMIT_FORCE_GROUPS := spare_7_6 spare_10_10 spare_9_10
+
 ECO_INPUTS := $(ECO_FROZEN)/7_final.odb flow/setup.tcl flow/reports.tcl flow/eco_permit_force.tcl $(PNR_HOOKS)
 
 $(ECO_DIR)/layout.sha: $(ECO_INPUTS) FORCE
-	$(call content_stamp,$(ECO_INPUTS),$(ROUTE_SETTINGS))
+	$(call content_stamp,$(ECO_INPUTS),$(ROUTE_SETTINGS) $(PERMIT_FORCE_GROUPS))
 
 $(ECO_PNR)/7_final.odb $(ECO_PNR)/7_final.def $(ECO_PNR)/7_final.v $(ECO_PNR)/7_final_lvs.v &: $(ECO_DIR)/layout.sha
 	@mkdir -p $(ECO_PNR)/logs $(ECO_PNR)/reports
 	FROZEN_DIR=$(ECO_FROZEN) RESULTS_DIR=$(ECO_PNR) REPORTS_DIR=$(ECO_PNR)/reports $(STAGE_CORNERS) \
+	  PERMIT_FORCE_GROUPS="$(PERMIT_FORCE_GROUPS)" \
 	  $(PNR_RUN) flow/eco_permit_force.tcl > $(ECO_PNR)/logs/eco.log 2>&1 || { tail -40 $(ECO_PNR)/logs/eco.log; exit 1; }
 	@grep -E '^(eco|clock)' $(ECO_PNR)/logs/eco.log || true
 
 # the ECO's GDS is made by the copy's own flow from the ECO DEF, which it must not remake; the
 # copy's content stamps decide whether the GDS is made again
 $(ECO_PNR)/7_final.gds: $(ECO_PNR)/7_final.def FORCE
-	$(MAKE) -C $(ECO_SRC) -o build/pnr/7_final.def -o build/pnr/7_final.sha build/pnr/7_final.gds
+	$(MAKE) -C $(ECO_SRC) FINAL_FROM=flow -o build/pnr/7_final.def -o build/pnr/7_final.sha build/pnr/7_final.gds
 
 # the ECO's GDS and netlists beside the main views, and its base-layer XOR result as a view whose
 # header names the last change to the ECO's sources and the ECO's run record
 ECO_VIEWS_DIR := $(VIEWS_DIR)/eco
 ECO_COMMIT = $(shell git -c core.abbrev=7 log -1 --format=%h -- $(LAYOUT_SOURCES) $(ECO_PATCH) \
   flow/eco_permit_force.tcl 2>/dev/null)
-ECO_RUN := 08-release
+ECO_RUN := 10-release-1.1
 
 $(ECO_VIEWS_DIR)/$(TOP).gds: $(ECO_PNR)/7_final.gds
 	@mkdir -p $(@D)
@@ -63,7 +70,16 @@ $(ECO_VIEWS_DIR)/$(TOP)_lvs.v: $(ECO_PNR)/7_final_lvs.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-eco-layout: $(ECO_PNR)/7_final.gds $(addprefix $(ECO_VIEWS_DIR)/,$(TOP).gds $(TOP).v $(TOP)_lvs.v)
+# the spare-cell map of the ECO, with the cells that each ECO uses
+$(ECO_VIEWS_DIR)/$(TOP)_spares.csv: $(ECO_PNR)/7_final.def $(ECO_FROZEN)/7_final.odb scripts/spare_map.py \
+  scripts/view_header.py
+	@mkdir -p $(VIEW_WORK) $(@D)
+	python3 scripts/spare_map.py --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --def $< --label permit_force \
+	  --earlier test_mode_exit=$(ECO_FROZEN)/7_final.def --out $(VIEW_WORK)/$(TOP)_eco_spares.csv
+	python3 scripts/view_header.py --generator scripts/spare_map.py --commit '$(ECO_COMMIT)' --run '$(ECO_RUN)' \
+	  $(VIEW_WORK)/$(TOP)_eco_spares.csv $@
+
+eco-layout: $(ECO_PNR)/7_final.gds $(addprefix $(ECO_VIEWS_DIR)/,$(TOP).gds $(TOP).v $(TOP)_lvs.v $(TOP)_spares.csv)
 
 $(ECO_VIEWS_DIR)/$(TOP)_xor.txt: check-eco-xor scripts/view_header.py
 	python3 scripts/view_header.py --generator scripts/xor_base.py --commit '$(ECO_COMMIT)' --run '$(ECO_RUN)' \
@@ -71,7 +87,7 @@ $(ECO_VIEWS_DIR)/$(TOP)_xor.txt: check-eco-xor scripts/view_header.py
 
 # picture of the ECO's wiring, from the CONTROL register's corner to the permit registers
 $(ECO_PNR)/eco.png: $(ECO_PNR)/7_final.def scripts/eco_picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_AREA="1380 1520 2420 2120" PICTURE_GROUPS="spare_7_6 spare_10_11 spare_9_11" \
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_AREA="1380 1520 2420 2120" PICTURE_GROUPS="$(PERMIT_FORCE_GROUPS)" \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/eco_picture.tcl > $(ECO_PNR)/logs/eco_picture.log 2>&1 \
 	  || { tail -20 $(ECO_PNR)/logs/eco_picture.log; exit 1; }
 
@@ -93,7 +109,7 @@ eco-signoff: views eco-layout eco-synth check-eco-xor check-eco-permits $(ECO_VI
 ECO_KEEP := $(foreach view,odb def v gds sha,-o build/pnr/7_final.$(view))
 
 eco-checks: eco-layout eco-nets
-	$(MAKE) -C $(ECO_SRC) $(ECO_KEEP) -k checks
+	$(MAKE) -C $(ECO_SRC) FINAL_FROM=flow $(ECO_KEEP) -k checks
 
 # nets whose wiring the ECO changed: those it reconnected, and neighbours that the router moved
 eco-nets: $(FINAL).def $(ECO_PNR)/7_final.def

@@ -78,16 +78,54 @@ puts "eco: write strobe of CONTROL taken inverted from [$hold_net getName]"
 
 # spare groups
 # The new register and its hold mux go into the group nearest to CONTROL, and each permit's mux into
-# the group nearest to its register.
+# the group nearest to its register, unless PERMIT_FORCE_GROUPS names the three groups. A spare is
+# used once an earlier ECO has connected it: its output drives a net, or an input is driven by
+# anything but a tie cell. A group with a used cell is left out.
+proc spare_free {cell} {
+  foreach iterm [$cell getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      return 0
+    }
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      continue
+    }
+    set driver [driver_of [$iterm getNet]]
+    if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc free_groups {block} {
   set groups [dict create]
+  set used {}
   foreach cell [$block getInsts] {
-    if {[regexp {^(spare_(?:\d+_\d+|extra_\d+))_(flop|mux|buf_1)$} [$cell getName] -> group role]} {
+    if {![regexp {^(spare_(?:\d+_\d+|extra_\d+))_(flop|nand|nor|mux|inv_\d|buf_\d)$} [$cell getName] -> group role]} {
+      continue
+    }
+    if {![spare_free $cell]} {
+      lappend used [$cell getName]
+      lappend ::used_groups $group
+    } elseif {$role in {flop mux buf_1}} {
       dict set groups $group $role $cell
+    }
+  }
+  foreach name [lsort $used] {
+    puts "eco: $name is used by an earlier ECO"
+  }
+  set ::used_groups [lsort -unique $::used_groups]
+  dict for {group cells} $groups {
+    if {$group in $::used_groups} {
+      dict unset groups $group
     }
   }
   return $groups
 }
+set ::used_groups {}
 
 proc nearest_group {groups cell taken} {
   lassign [centre $cell] x y
@@ -109,9 +147,18 @@ proc nearest_group {groups cell taken} {
 }
 
 set groups [free_groups $block]
-set register_group [nearest_group $groups $control {}]
-set group_a [nearest_group $groups $permit_a [list $register_group]]
-set group_b [nearest_group $groups $permit_b [list $register_group $group_a]]
+if {[info exists ::env(PERMIT_FORCE_GROUPS)] && $::env(PERMIT_FORCE_GROUPS) ne ""} {
+  lassign $::env(PERMIT_FORCE_GROUPS) register_group group_a group_b
+  foreach group [list $register_group $group_a $group_b] {
+    if {![dict exists $groups $group] || [llength [dict keys [dict get $groups $group]]] < 3} {
+      error "spare group $group is missing, incomplete or used"
+    }
+  }
+} else {
+  set register_group [nearest_group $groups $control {}]
+  set group_a [nearest_group $groups $permit_a [list $register_group]]
+  set group_b [nearest_group $groups $permit_b [list $register_group $group_a]]
+}
 puts "eco: register in $register_group, permit_a mux in $group_a, permit_b mux in $group_b"
 
 # reset of the new register

@@ -141,11 +141,20 @@ $(GROUTE).odb $(GROUTE).def $(ROUTE).odb $(ROUTE).def &: $(ROUTE).sha
 
 FINISH_INPUTS := $(ROUTE).odb $(SDC_FUNC) $(SDC_SCAN) flow/setup.tcl flow/reports.tcl flow/finish.tcl $(PNR_HOOKS)
 
+# The final database of release 1.1 is release 1.0's with the metal-only ECO of the test-mode exit
+# (flow/base.mk). FINAL_FROM=flow makes it by the stages above, as the copy that rebuilds release 1.0
+# does.
+FINAL_FROM ?= eco
+
+ifeq ($(FINAL_FROM),flow)
 $(FINAL).sha: $(FINISH_INPUTS) FORCE
 	$(call content_stamp,$(FINISH_INPUTS),$(FINISH_SETTINGS))
 
 $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL)_lvs.v &: $(FINAL).sha
 	$(call pnr_stage,flow/finish.tcl,7_final,$(STAGE_CORNERS))
+else
+include flow/base.mk
+endif
 
 # GDS: the routed DEF with the cells' layouts, then the kit's seal ring, then density fill
 KLAYOUT_TECH := $(PLATFORM_DIR)/sg13g2.lyt
@@ -200,9 +209,10 @@ VIEW_INPUTS := $(FINAL).odb flow/views.tcl $(SDC_FUNC) $(SDC_SCAN) $(SDC_BIST)
 # files that the stage stamps hash) and the record of the run that made the layout. Neither moves
 # with other commits, so a view rebuilt from the same layout equals the committed one.
 LAYOUT_SOURCES := $(sort $(filter-out $(BUILD)/%,$(RTL) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk \
-  $(FLOORPLAN_INPUTS) $(PDN_INPUTS) $(PLACE_INPUTS) $(CTS_INPUTS) $(ROUTE_INPUTS) $(FINISH_INPUTS) $(GDS_INPUTS)))
+  $(FLOORPLAN_INPUTS) $(PDN_INPUTS) $(PLACE_INPUTS) $(CTS_INPUTS) $(ROUTE_INPUTS) $(FINISH_INPUTS) $(GDS_INPUTS) \
+  $(BASE_SOURCES)))
 LAYOUT_COMMIT = $(shell git -c core.abbrev=7 log -1 --format=%h -- $(LAYOUT_SOURCES) 2>/dev/null)
-LAYOUT_RUN := 08-release
+LAYOUT_RUN := 10-release-1.1
 view_header = python3 scripts/view_header.py --generator '$(1)' --commit '$(LAYOUT_COMMIT)' --run '$(LAYOUT_RUN)' $(2) $@
 
 $(VIEW_WORK)/model.sdc: $(SDC_FUNC)
@@ -248,7 +258,8 @@ $(VIEWS_DIR)/$(TOP)_lvs.v: $(FINAL)_lvs.v
 
 $(VIEWS_DIR)/$(TOP)_spares.csv: $(FINAL).def scripts/spare_map.py scripts/view_header.py
 	@mkdir -p $(VIEW_WORK) $(@D)
-	python3 scripts/spare_map.py --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --def $< --out $(VIEW_WORK)/$(TOP)_spares.csv
+	python3 scripts/spare_map.py --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --def $< --label test_mode_exit \
+	  --out $(VIEW_WORK)/$(TOP)_spares.csv
 	$(call view_header,scripts/spare_map.py,$(VIEW_WORK)/$(TOP)_spares.csv)
 
 # the summaries are what the scan and BIST checks print on the final netlist
@@ -267,6 +278,14 @@ $(VIEWS_DIR)/$(TOP)_bist.txt: $(FINAL).v scripts/check_bist.py scripts/check_bis
 VIEWS := $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) $(TOP).lef \
   $(foreach mode,func scan bist,$(TOP)_$(mode).sdc) $(TOP).gds $(TOP).v $(TOP)_lvs.v $(TOP)_spares.csv \
   $(TOP)_scan.txt $(TOP)_bist.txt
+
+# the base-layer XOR result against release 1.0's GDS
+ifneq ($(FINAL_FROM),flow)
+VIEWS += $(TOP)_xor.txt
+
+$(VIEWS_DIR)/$(TOP)_xor.txt: check-xor scripts/view_header.py
+	$(call view_header,scripts/xor_base.py,$(CHECKS_DIR)/xor.txt)
+endif
 
 views: $(addprefix $(VIEWS_DIR)/,$(VIEWS))
 

@@ -63,7 +63,7 @@ TM2_CHECK = $${PYTHON_EXE:?PYTHON_EXE names no Python with the klayout module} s
 CLOCK_CHECK = python3 scripts/check_clock.py --runner "$(PNR_RUN)" --script scripts/check_clock.tcl \
   --corner slow "$(LIBS_SLOW)" --corner typical "$(LIBS_TYPICAL)" --corner fast "$(LIBS_FAST)" --rc $(SET_RC_TCL)
 
-.PHONY: checks check-scan check-reset4 check-bist check-permits check-utilization check-decap check-spares \
+.PHONY: check-xor check-eco-xor checks check-scan check-reset4 check-bist check-permits check-utilization check-decap check-spares \
   check-tm2 check-clock check-selftest
 checks: check-scan check-reset4 check-bist check-permits check-utilization check-decap check-spares check-tm2 \
   check-clock
@@ -94,9 +94,14 @@ check-tm2: $(or $(FINAL_GDS),$(FINAL_DEF))
 
 XOR_CHECK = klayout -zz -rd threads=4 -r scripts/xor_base.py
 
-check-eco-xor: $(FINAL_GDS) $(ECO_PNR)/7_final.gds
+# base layers of each ECO's GDS against release 1.0's
+check-xor: $(BASE_PNR)/7_final.gds $(FINAL_GDS)
 	@mkdir -p $(CHECKS_DIR)
-	$(XOR_CHECK) -rd frozen=$(FINAL_GDS) -rd eco=$(ECO_PNR)/7_final.gds -rd report=$(CHECKS_DIR)/eco_xor.txt
+	$(XOR_CHECK) -rd frozen=$(BASE_PNR)/7_final.gds -rd eco=$(FINAL_GDS) -rd report=$(CHECKS_DIR)/xor.txt
+
+check-eco-xor: $(BASE_PNR)/7_final.gds $(ECO_PNR)/7_final.gds
+	@mkdir -p $(CHECKS_DIR)
+	$(XOR_CHECK) -rd frozen=$(BASE_PNR)/7_final.gds -rd eco=$(ECO_PNR)/7_final.gds -rd report=$(CHECKS_DIR)/eco_xor.txt
 
 check-eco-permits: $(ECO_PNR)/7_final.v $(ECO_PNR)/7_final.def
 	$(PERMIT_CHECK) --netlist $(ECO_PNR)/7_final.v --def $(ECO_PNR)/7_final.def
@@ -131,6 +136,7 @@ check-selftest: $(CELL_MODELS) $(STUCK_MEMORY) $(PLACED_NETLIST)
 	$(call expect_failure,check-utilization,$(UTILIZATION_CHECK) --def tests/cases/layout_bad.def,target 52 %)
 	$(call expect_failure,check-decap,$(DECAP_CHECK) --def tests/cases/layout_bad.def,decap covers 0.0 %)
 	$(call expect_failure,check-spares,$(SPARE_CHECK) --def tests/cases/layout_bad.def,from a group)
+	$(call expect_failure,check-spares-used,$(SPARE_CHECK) --def tests/cases/spares_used_bad.def,spare_0_0 used by an ECO;u_core.near_inverter;from a group)
 	$(call expect_failure,check-tm2,$(TM2_CHECK) --layout tests/cases/layout_bad.def,under 5 um where)
 	@mkdir -p $(CHECKS_DIR)/selftest/xor && klayout -zz -rd out=$(CHECKS_DIR)/selftest/xor -r tests/cases/xor_bad.py
 	$(call expect_failure,check-eco-xor,$(XOR_CHECK) -rd frozen=$(CHECKS_DIR)/selftest/xor/frozen.gds \

@@ -21,7 +21,7 @@ POWER_JOBS ?= 4
 .PHONY: power-report power-peak path-report
 power-report: SIM_THREADS = 1
 power-report: $(CELL_MODELS)
-	python3 scripts/power_slices.py --design design.json --signoff $(SIGNOFF_CONFIG) --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) \
+	python3 scripts/power_slices.py --design design.json --signoff $(SIGNOFF_LAYOUT) --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) \
 	  --spef $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef --libs $(REPORT_LIBS_TYPICAL) --lef $(CHECK_LEFS) \
 	  --sdc $(SDC_FUNC) --models $(SIM_MODELS) --simulator "$(CHECK_SIM)" --activity "$(SIM_ACTIVITY)" \
 	  --until "$(SIM_UNTIL)" --runner "$(REPORT_RUNNER) $(REPORT_THREADS)" --script scripts/power_report.tcl \
@@ -34,7 +34,7 @@ POWER_PEAK_CORES ?= 6
 
 power-peak:
 	@mkdir -p $(POWER_PEAK_DIR)
-	python3 scripts/power_peak.py --signoff $(SIGNOFF_CONFIG) --slices $(POWER_DIR)/slices.tsv \
+	python3 scripts/power_peak.py --signoff $(SIGNOFF_LAYOUT) --slices $(POWER_DIR)/slices.tsv \
 	  --out $(POWER_PEAK_DIR)/$(TOP).toml
 	signoff run $(POWER_PEAK_DIR)/$(TOP).toml -j $(POWER_PEAK_CORES) --only power,ir --out $(BUILD)/signoff_peak
 

@@ -2,7 +2,7 @@
 # power window. The bad case is the workload script of release 1.0, whose energy step came 27 us
 # before the level-9 block end: it must fail.
 WORKLOAD_EVENTS_DIR ?= $(BUILD)/workload_events
-WORKLOAD_EVENTS = python3 scripts/workload_events.py --design design.json --signoff $(SIGNOFF_CONFIG) \
+WORKLOAD_EVENTS = python3 scripts/workload_events.py --design design.json --signoff $(SIGNOFF_LAYOUT) \
   --models $(SIM_MODELS) --probe scripts/workload_events_tb.sv --simulator "$(CHECK_SIM)"
 
 .PHONY: workload-events

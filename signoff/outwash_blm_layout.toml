@@ -1,6 +1,9 @@
 include = "signoff/outwash_blm.limits.toml"
 design = "design.json"
 
+# Settings of both databases, release 1.1's and its permit-force ECO's, each of which adds its frozen
+# table and goals.
+
 [vars]
 layout = "build/pnr/7_final"
 # the ECO's run sets this to the main build's views
