@@ -5,9 +5,12 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # spi reset hold
 set spi_hold_clock_pin [get_pins -of_objects [get_cells -hierarchical *u_spi*reset_hold*] -filter "is_register_clock"]
-# The SPI reset hold register keeps spi_cs_n as its clock in test mode. Its output is
-# blocked by the test mode muxes, so the clock only closes its own register.
-create_clock -name spi_cs_n -period 100.0 $spi_hold_clock_pin
+# The SPI reset hold register keeps spi_cs_n as its clock in test mode, where its output
+# clears the SPI bit counter through the counter's test arm. spi_cs_n changes 0 to 10 ns
+# after a falling edge of clk there, so the register's clock rises then.
+create_clock -name spi_cs_n -period 100.0 -waveform {25.0 75.0} $spi_hold_clock_pin
+set_clock_latency -source -min 0.0 [get_clocks spi_cs_n]
+set_clock_latency -source -max 10.0 [get_clocks spi_cs_n]
 set_clock_uncertainty -setup 0.25 [get_clocks spi_cs_n]
 set_clock_uncertainty -hold 0.05 [get_clocks spi_cs_n]
 

@@ -56,12 +56,13 @@ proc distance {first second} {
 set count_mux [one_cell $block {u_core.u_spi.u_count_reset_mux.u_cell}]
 set reset_net [pin_net $count_mux A1]
 set enable_gate [one_cell $block {u_core.u_scan_enable_gate.u_cell}]
-set select_root [pin_net $enable_gate X]
-set select_pad [pad_core_net $block spi_cs_n]
+set enable_root [pin_net $enable_gate X]
+set frame_mux [one_cell $block {u_core.u_spi.u_frame_reset_mux.u_cell}]
+lassign [trace_back [pin_net $frame_mux A0]] frame_root frame_inversions
 puts "eco: test arm of [$count_mux getName], rst_n from [$reset_net getName]"
 
 # spare group
-# TEST_MODE_EXIT_GROUP names the group; without it the nearest group with its inverter, NAND2 and mux
+# TEST_MODE_EXIT_GROUP names the group; without it the nearest group with its inverter, NOR2 and mux
 # unused is taken.
 proc spare_free {cell} {
   foreach iterm [$cell getITerms] {
@@ -84,7 +85,7 @@ proc spare_free {cell} {
 
 set groups [dict create]
 foreach cell [$block getInsts] {
-  if {[regexp {^(spare_(?:\d+_\d+|extra_\d+))_(inv_0|nand|mux)$} [$cell getName] -> group role]} {
+  if {[regexp {^(spare_(?:\d+_\d+|extra_\d+))_(inv_0|nor|mux)$} [$cell getName] -> group role]} {
     dict set groups $group $role $cell
   }
 }
@@ -107,13 +108,13 @@ if {[info exists ::env(TEST_MODE_EXIT_GROUP)] && $::env(TEST_MODE_EXIT_GROUP) ne
   }
   set chosen [lindex $best 0]
 }
-foreach role {inv_0 nand mux} {
+foreach role {inv_0 nor mux} {
   if {![dict exists $groups $chosen $role] || ![spare_free [dict get $groups $chosen $role]]} {
     error "the $role of $chosen is missing or used"
   }
 }
 set inverter [dict get $groups $chosen inv_0]
-set nand [dict get $groups $chosen nand]
+set nor [dict get $groups $chosen nor]
 set mux [dict get $groups $chosen mux]
 puts [format "eco: spare group %s, its mux %.1f um from the counter's reset mux" $chosen \
   [expr {[distance $mux $count_mux] / double($dbu)}]]
@@ -173,9 +174,10 @@ proc enable_leaf {block root cell} {
   return $best
 }
 
-# spi_cs_n
-# The nearest net of its buffer tree with a load to spare under the kit's fanout limit of 8.
-proc select_leaf {block root cell} {
+# frame reset arm
+# not (reset hold or spi_cs_n), as the frame reset's functional arm takes it: the nearest net of its
+# buffer tree with that arm's polarity and a load to spare under the kit's fanout limit of 8.
+proc arm_leaf {block root parity cell} {
   lassign [centre $cell] x y
   set best {}
   foreach net [$block getNets] {
@@ -184,7 +186,7 @@ proc select_leaf {block root cell} {
       continue
     }
     lassign [trace_back $net] origin inversions
-    if {$origin ne $root || $inversions % 2 != 0} {
+    if {$origin ne $root || $inversions % 2 != $parity} {
       continue
     }
     lassign [centre [$driver getInst]] dx dy
@@ -194,14 +196,14 @@ proc select_leaf {block root cell} {
     }
   }
   if {$best eq {}} {
-    error "no leaf of [$root getName] has a load to spare"
+    error "no net of the frame reset arm has a load to spare"
   }
   return [lindex $best 0]
 }
 
-set select_leaf [select_leaf $block $select_pad $nand]
-lassign [enable_leaf $block $select_root $nand] enable_leaf enable_inverted
-puts "eco: spi_cs_n from [$select_leaf getName], scan enable from [$enable_leaf getName]\
+set arm_leaf [arm_leaf $block $frame_root [expr {$frame_inversions % 2}] $nor]
+lassign [enable_leaf $block $enable_root $nor] enable_leaf enable_inverted
+puts "eco: frame reset arm from [$arm_leaf getName], scan enable from [$enable_leaf getName]\
   ([expr {$enable_inverted ? {inverted} : {true}}])"
 
 # new connections
@@ -222,24 +224,24 @@ proc reconnect {cell pin net} {
   $cell setDoNotTouch $protected
 }
 
-# count_test_rst_n = rst_n && (scan_enable || !spi_cs_n), as a NAND2 of spi_cs_n and the inverted
-# scan enable that selects rst_n in the mux; the mux's A0 stays tied low
-set used [list $nand $mux]
+# count_test_rst_n = rst_n && (scan_enable || !(reset_hold || spi_cs_n)): a NOR2 of the scan enable
+# and the frame reset arm selects the mux's A1, which stays tied low, and rst_n passes at A0
+set used [list $nor $mux]
 if {$enable_inverted} {
-  set enable_low $enable_leaf
-} else {
-  set enable_low [odb::dbNet_create $block eco_scan_enable_n]
+  set enable_high [odb::dbNet_create $block eco_scan_enable]
   reconnect $inverter A $enable_leaf
-  reconnect $inverter Y $enable_low
+  reconnect $inverter Y $enable_high
   set used [linsert $used 0 $inverter]
+} else {
+  set enable_high $enable_leaf
 }
-set open_net [odb::dbNet_create $block eco_count_test_open]
+set hold_net [odb::dbNet_create $block eco_count_test_hold]
 set test_reset [odb::dbNet_create $block eco_count_test_rst_n]
-reconnect $nand A $select_leaf
-reconnect $nand B $enable_low
-reconnect $nand Y $open_net
-reconnect $mux S $open_net
-reconnect $mux A1 $reset_net
+reconnect $nor A $enable_high
+reconnect $nor B $arm_leaf
+reconnect $nor Y $hold_net
+reconnect $mux S $hold_net
+reconnect $mux A0 $reset_net
 reconnect $mux X $test_reset
 reconnect $count_mux A1 $test_reset
 
@@ -248,7 +250,7 @@ foreach cell $used {
   puts [format "eco: %s (%s) at %.1f, %.1f um" [$cell getName] [[$cell getMaster] getName] \
     [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
-foreach net [list $select_leaf $enable_leaf $reset_net] {
+foreach net [list $arm_leaf $enable_leaf $reset_net] {
   puts "eco: [$net getName] now has [expr {[llength [$net getITerms]] - 1}] loads"
 }
 

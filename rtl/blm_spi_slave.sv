@@ -62,12 +62,13 @@ module blm_spi_slave (
   // once more. A simulation that starts in a random state has no other reset edge before the first
   // frame. While rst_n is low the counter may run, but the held request, the shifter and miso_q stay
   // in reset.
-  // In test mode rst_n clears the counter, and so does spi_cs_n high except in scan shift. The SPI
-  // domain, which runs on clk there, then takes frames only while spi_cs_n is low, as in operation:
-  // it makes no request between frames, and test_mode falls with the counter at 0 and the request
-  // toggle equal to the register file's acknowledge. The test arm is built from spare cells of the
-  // release 1.0 layout (an inverter, a NAND2 and a mux).
-  assign count_test_rst_n = rst_n && (scan_enable || !spi_cs_n);
+  // In test mode rst_n clears the counter, and so do spi_cs_n high and the reset hold, except in scan
+  // shift. The SPI domain, which runs on clk there, then takes frames only while spi_cs_n is low and
+  // none in progress when rst_n rises, as in operation: it makes no request between frames, and
+  // test_mode falls with the counter at 0 and the request toggle equal to the register file's
+  // acknowledge. The test arm is built from spare cells of the release 1.0 layout (a NOR2 and a mux)
+  // on the frame reset's functional arm.
+  assign count_test_rst_n = rst_n && (scan_enable || !(reset_hold || spi_cs_n));
 
   blm_test_mux u_count_reset_mux (
     .a0(!(rst_n && (reset_hold || spi_cs_n))),
