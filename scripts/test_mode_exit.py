@@ -11,7 +11,7 @@ from concurrent.futures import ThreadPoolExecutor
 
 from sim_run import simulate
 
-EXITS = 11
+EXITS = 13
 RESULT = re.compile(r"^test_mode_exit (.+): (written|lost) \((.*)\)$", re.M)
 
 

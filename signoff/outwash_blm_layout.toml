@@ -139,7 +139,7 @@ reason = "in test mode the reset synchronizers are bypassed and rst_n is an inpu
 [[crossing]]
 scheme = "other"
 from = ["u_core.u_spi.reset_hold"]
-reason = "the SPI domain leaves reset at the falling edge of spi_cs_n, while spi_sclk is idle, half an spi_sclk period or more before the frame's first rising edge"
+reason = "the SPI domain leaves reset at the falling edge of spi_cs_n, while spi_sclk is idle, half an spi_sclk period or more before the frame's first rising edge; in test mode the reset hold also clears the SPI bit counter, and spi_cs_n falls within 10 ns after a falling edge of clk"
 
 [[crossing]]
 scheme = "reset"

@@ -50,8 +50,13 @@ module blm_tb;
   `include "blm_tb_recompare.svh"
 
   always @(scan_out) if (rst_n === 1'b1 && test_mode === 1'b0 && scan_out !== 2'b00) fail($sformatf("scan_out is %b with test_mode low", scan_out));
-  // the scan-mode constraints let spi_cs_n change only after a falling edge of clk
-  always @(spi_cs_n) if (test_mode === 1'b1 && clk === 1'b1) fail($sformatf("spi_cs_n changed to %b while clk was high in test mode", spi_cs_n));
+  // the scan-mode constraints let spi_cs_n change only within 10 ns after a falling edge of clk, or with clk stopped
+  realtime clk_fall_ns = 0.0;
+  always @(negedge clk) clk_fall_ns = $realtime;
+  always @(spi_cs_n)
+    if (test_mode === 1'b1 && clk_enable && (clk !== 1'b0 || $realtime - clk_fall_ns > 10.0))
+      fail($sformatf("spi_cs_n changed to %b in test mode %0.1f ns after a falling edge of clk", spi_cs_n,
+                     $realtime - clk_fall_ns));
 
   // watchdog
   real watchdog_us = 20000.0;

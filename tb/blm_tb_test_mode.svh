@@ -356,6 +356,30 @@ task automatic exit_scan_enable(input int index, input string name);
   exit_result(name, exit_address(index), words, 1, "");
 endtask
 
+// rst_n with spi_cs_n low and clk stopped, in test mode or just before it, then clk in test mode with
+// spi_cs_n still low: the frame in progress when rst_n rose is dropped, as in operation, and the write
+// after the exit is shifted with clk stopped
+task automatic exit_reset_selected(input int index, input string name, input bit in_test_mode);
+  logic [31:0] words [2];
+  words[0] = exit_data(index, 0);
+  stop_clocks();
+  test_mode = in_test_mode;
+  spi_cs_n = 1'b0;
+  rst_n = 1'b0;
+  #(RESET_MIN_NS);
+  rst_n = 1'b1;
+  #(RESET_MIN_NS);
+  test_mode = 1'b1;
+  restart_clocks(1'b0);
+  wait_cycles(EXIT_SPELL_CYCLES);
+  stop_clocks();
+  spi_cs_n = 1'b1;
+  test_mode = 1'b0;
+  #(RESET_MIN_NS);
+  spi_write(blm_pkg::REG_THR_DATA, words[0]);
+  exit_result(name, 11'd0, words, 1, "");
+endtask
+
 task automatic run_test_mode_exit();
   stop_segment();
   stop_clocks();
@@ -374,4 +398,6 @@ task automatic run_test_mode_exit();
   exit_read(9, "read as the first frame, clk stopped until its request");
   exit_after_test_frame(10, "write in test mode, then a write as test_mode falls");
   exit_scan_enable(11, "scan_en high across spi_cs_n high in test mode");
+  exit_reset_selected(12, "rst_n with spi_cs_n low in test mode", 1'b1);
+  exit_reset_selected(13, "rst_n with spi_cs_n low before test mode", 1'b0);
 endtask
