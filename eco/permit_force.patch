@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index ed3ae33..9524df5 100644
+index 707de97..e76b7d9 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -458,7 +458,8 @@ Registers
+@@ -460,7 +460,8 @@ Registers
       - RW
       - 0
       - [0] FE_RESET_A, [1] FE_RESET_B: hold the group's capture and FIFO in
@@ -99,7 +99,7 @@ index fca7862..a2df52a 100644
  
    logic [CHANNELS-1:0][31:0] gain_offset;
 diff --git a/tb/blm_tb.sv b/tb/blm_tb.sv
-index 0f49b46..f0a5d53 100644
+index 19c836f..530193d 100644
 --- a/tb/blm_tb.sv
 +++ b/tb/blm_tb.sv
 @@ -48,6 +48,7 @@ module blm_tb;
@@ -109,7 +109,7 @@ index 0f49b46..f0a5d53 100644
 +  `include "blm_tb_eco.svh"
  
    always @(scan_out) if (rst_n === 1'b1 && test_mode === 1'b0 && scan_out !== 2'b00) fail($sformatf("scan_out is %b with test_mode low", scan_out));
-   // the scan-mode constraints let spi_cs_n change only after a falling edge of clk
+   // the scan-mode constraints let spi_cs_n change only within 10 ns after a falling edge of clk, or with clk stopped
 diff --git a/tb/blm_tb_bist.svh b/tb/blm_tb_bist.svh
 index 5a2b5d0..b28c39a 100644
 --- a/tb/blm_tb_bist.svh
