@@ -50,3 +50,24 @@ path-report:
 	  --ports 'permit_a permit_b irq' --bist-unit 'u_core.u_mbist.*' \
 	  --runner "$(REPORT_RUNNER) 1" --script scripts/worst_paths.tcl \
 	  --count $(PATHS_COUNT) --jobs $(REPORT_THREADS) --work $(PATHS_DIR)
+
+# worst paths through the nets that each ECO added or reconnected: release 1.1's against release
+# 1.0, with the sign-off's parasitics, and the permit force's against release 1.1, with its own run's
+ECO_PATHS_DIR := $(BUILD)/eco_paths
+ECO_SIGNOFF_OUT ?= $(ECO_SRC)/build/signoff
+ECO_PATHS = python3 scripts/worst_paths.py --lef $(CHECK_LEFS) \
+  --corner slow slow_1p08V_125C "$(REPORT_LIBS_SLOW)" --corner fast fast_1p32V_m40C "$(REPORT_LIBS_FAST)" \
+  --mode func $(SDC_FUNC) --mode bist $(SDC_BIST) --mode scan $(SDC_SCAN) \
+  --runner "$(REPORT_RUNNER) 1" --script scripts/worst_paths.tcl --count 1 --jobs $(REPORT_THREADS)
+
+.PHONY: eco-paths
+eco-paths:
+	@mkdir -p $(ECO_PATHS_DIR)
+	python3 scripts/eco_nets.py --frozen $(BASE_PNR)/7_final.def --eco $(FINAL_DEF) \
+	  --report $(ECO_PATHS_DIR)/test_mode_exit_nets.tsv
+	$(ECO_PATHS) --def $(FINAL_DEF) --parasitics $(SIGNOFF_OUT)/parasitics \
+	  --through $(ECO_PATHS_DIR)/test_mode_exit_nets.tsv --work $(ECO_PATHS_DIR)/test_mode_exit
+	python3 scripts/eco_nets.py --frozen $(FINAL_DEF) --eco $(ECO_PNR)/7_final.def \
+	  --report $(ECO_PATHS_DIR)/permit_force_nets.tsv
+	$(ECO_PATHS) --def $(ECO_PNR)/7_final.def --parasitics $(ECO_SIGNOFF_OUT)/parasitics \
+	  --through $(ECO_PATHS_DIR)/permit_force_nets.tsv --work $(ECO_PATHS_DIR)/permit_force

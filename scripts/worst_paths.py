@@ -114,13 +114,15 @@ def read_paths(path):
 
 def run_session(args, session):
     label, mode, corner, check, ports, unit = session
+    through = " ".join(args.through)
     work = os.path.join(args.work, label)
     os.makedirs(work, exist_ok=True)
     environment = dict(os.environ, PATHS_LIBS=" ".join(args.libs[corner]), PATHS_LEFS=" ".join(args.lef),
                        PATHS_DEF=os.path.abspath(args.def_file),
                        PATHS_SPEF=os.path.abspath(os.path.join(args.parasitics, f"{args.corner_names[corner]}.spef")),
                        PATHS_SDC=" ".join(os.path.abspath(path) for path in args.sdc[mode]), PATHS_CHECK=check,
-                       PATHS_COUNT=str(20 * args.count), PATHS_PORTS=ports, PATHS_UNIT=unit, PATHS_OUT=work)
+                       PATHS_COUNT=str(20 * args.count), PATHS_PORTS=ports, PATHS_UNIT=unit, PATHS_THROUGH=through,
+                       PATHS_OUT=work)
     log_path = os.path.join(work, "sta.log")
     with open(log_path, "w") as log:
         status = subprocess.run(shlex.split(args.runner) + [os.path.abspath(args.script)], stdout=log,
@@ -140,6 +142,8 @@ def main():
     parser.add_argument("--mode", nargs=2, action="append", required=True, metavar=("MODE", "SDC"))
     parser.add_argument("--ports", default="", help="output ports whose clock-to-pad is reported")
     parser.add_argument("--bist-unit", default="", help="cells of the memory BIST")
+    parser.add_argument("--through", dest="through_table", default=None, help="a table of nets (eco_nets.py), each reported with the worst "
+                        "path through it")
     parser.add_argument("--runner", required=True, help="OpenROAD command, to which the script is added")
     parser.add_argument("--script", required=True)
     parser.add_argument("--count", type=int, default=5)
@@ -148,6 +152,18 @@ def main():
     args = parser.parse_args()
 
     args.root = os.getcwd()
+    args.through = []
+    if args.through_table:
+        try:
+            rows = [line.rstrip("\n").split("\t") for line in open(args.through_table)][1:]
+        except OSError as error:
+            print(f"path-report: FAIL, {error}")
+            return 1
+        # nets that the ECO added or reconnected; the others keep their connections
+        args.through = [row[1] for row in rows if row[0] == "NETS" and row[2] in ("added", "connection")]
+        if not args.through:
+            print(f"path-report: FAIL, no added or reconnected net in {args.through_table}")
+            return 1
     args.libs = {role: libs.split() for role, _, libs in args.corner}
     args.corner_names = {role: name for role, name, _ in args.corner}
     args.sdc = {mode: sdc.split() for mode, sdc in args.mode}
@@ -155,6 +171,9 @@ def main():
                 ("bist_slow", "bist", "slow", "setup", "", args.bist_unit),
                 ("func_fast", "func", "fast", "hold", "", ""),
                 ("scan_fast", "scan", "fast", "hold", "", "")]
+    # an ECO's nets in test mode, where its own change may act
+    if args.through:
+        sessions.append(("scan_slow", "scan", "slow", "setup", "", ""))
     try:
         with ThreadPoolExecutor(max_workers=args.jobs) as pool:
             list(pool.map(lambda session: run_session(args, session), sessions))
@@ -177,6 +196,17 @@ def main():
                     if path.check and path.check[0] == "output delay":
                         lines.append(f"  clock-to-pad {path.arrival:.3f} ns against "
                                      f"{path.required - path.uncertainty:.3f} ns")
+                sections.append("\n".join(lines))
+            if args.through:
+                lines = [f"worst {check} path through each net of the ECO, {mode} mode, {args.corner_names[corner]}"]
+                text = open(os.path.join(args.work, label, "through.rpt")).read()
+                blocks = text.split("Through: ")[1:]
+                if [block.split("\n", 1)[0] for block in blocks] != args.through:
+                    raise Failure(f"{label}/through.rpt: not one report for each net")
+                for block in blocks:
+                    net, body = block.split("\n", 1)
+                    paths = [Path(part) for part in body.split("Startpoint: ")[1:]]
+                    lines.append(f"net {net}: " + (paths[0].summary() if paths else "no constrained path"))
                 sections.append("\n".join(lines))
     except (OSError, ValueError, AttributeError, StopIteration, Failure) as error:
         print(f"path-report: FAIL, {error}")

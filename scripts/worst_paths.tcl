@@ -39,3 +39,21 @@ if {$::env(PATHS_UNIT) ne ""} {
   report_checks -path_delay max -to $cells -group_path_count $count -endpoint_path_count 1 -sort_by_slack \
     {*}$style > $out/to_unit.rpt
 }
+
+# the worst path through each net of a list
+if {$::env(PATHS_THROUGH) ne ""} {
+  set delay [expr {$::env(PATHS_CHECK) eq "setup" ? "max" : "min"}]
+  set report $out/through.rpt
+  close [open $report w]
+  foreach name $::env(PATHS_THROUGH) {
+    set nets [get_nets -quiet $name]
+    if {[llength $nets] != 1} {
+      error "[llength $nets] nets match $name"
+    }
+    set file [open $report a]
+    puts $file "Through: $name"
+    close $file
+    report_checks -path_delay $delay -through $nets -group_path_count 1 -endpoint_path_count 1 {*}$style \
+      >> $report
+  }
+}
