@@ -11,6 +11,12 @@ name = "outwash_blm_eco"
 committed = "views/eco/outwash_blm_xor.txt"
 built = "$views/eco/outwash_blm_xor.txt"
 
+# the ECO's spare-cell map, with the cells that each ECO uses
+
+[[rebuilt]]
+committed = "views/eco/outwash_blm_spares.csv"
+built = "$views/eco/outwash_blm_spares.csv"
+
 [frozen]
 start = "build/frozen/7_final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
