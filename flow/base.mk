@@ -47,3 +47,10 @@ $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL)_lvs.v &: $(FINAL).sha
 	BASE_DIR=$(BASE_PNR) TEST_MODE_EXIT_GROUP=$(TEST_MODE_EXIT_GROUP) $(STAGE_CORNERS) \
 	  $(PNR_RUN) flow/eco_test_mode_exit.tcl > $(PNR_LOGS)/7_eco.log 2>&1 || { tail -40 $(PNR_LOGS)/7_eco.log; exit 1; }
 	@grep -E '^(eco|clock)' $(PNR_LOGS)/7_eco.log || true
+
+# picture of the ECO's wiring, from spare_9_6 to the SPI bit counter's reset multiplexer
+$(PNR_DIR)/eco.png: $(FINAL).def scripts/eco_picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_AREA="1350 1790 1450 1915" PICTURE_GROUPS="$(TEST_MODE_EXIT_GROUP)" \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/eco_picture.tcl > $(PNR_LOGS)/eco_picture.log 2>&1 \
+	  || { tail -20 $(PNR_LOGS)/eco_picture.log; exit 1; }
+

@@ -5,7 +5,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# the ECO's nets and cells between CONTROL and the permit registers, over the placed cells
+# an ECO's nets and spare groups, and the permit registers, over the placed cells
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible false
 select -type Net -name eco_* -highlight 0
@@ -13,5 +13,9 @@ foreach group $::env(PICTURE_GROUPS) {
   select -type Inst -name ${group}_* -highlight 1
 }
 select -type Inst -name u_core.u_permit.permit_* -highlight 2
-save_image -area $::env(PICTURE_AREA) -width 1200 $::env(PICTURE_PNG)
+set width 1200
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -area $::env(PICTURE_AREA) -width $width $::env(PICTURE_PNG)
 exit
