@@ -22,6 +22,13 @@ $(BASE_SRC)/.patched: $(BASE_DIR)/src.sha
 $(BASE_PNR)/7_final.odb $(BASE_PNR)/7_final.def $(BASE_PNR)/7_final.v $(BASE_PNR)/7_final.gds &: $(BASE_SRC)/.patched FORCE
 	$(MAKE) -C $(BASE_SRC) FINAL_FROM=flow build/pnr/7_final.gds
 
+# Release 1.1 keeps release 1.0's placement, so the floorplan check reads it. A fresh layout of the
+# RTL of record places cells apart from it (see the README's open items).
+FLOORPLAN_CHECK_DEF := $(BASE_PNR)/4_place.def
+
+$(BASE_PNR)/4_place.def: $(BASE_SRC)/.patched FORCE
+	$(MAKE) -C $(BASE_SRC) FINAL_FROM=flow build/pnr/4_place.def
+
 $(BASE_DIR)/gds.pass: $(BASE_PNR)/7_final.gds $(BASE_GDS_SHA256)
 	@expected=$$(awk '{print $$1}' $(BASE_GDS_SHA256)); actual=$$(sha256sum $< | cut -d' ' -f1); \
 	if [ "$$actual" != "$$expected" ]; then echo "base: the rebuilt GDS is $$actual, release 1.0's is $$expected"; \

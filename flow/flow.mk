@@ -331,8 +331,12 @@ layout-pictures: $(FLOORPLAN).png $(PLACE).png $(FINAL).png
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
   --min-layer $(MIN_ROUTING_LAYER) --max-layer $(MAX_ROUTING_LAYER)
 
-check-floorplan: $(PLACED_DEF)
+# the placement that the final database keeps
+FLOORPLAN_CHECK_DEF ?= $(PLACED_DEF)
+
+check-floorplan: $(FLOORPLAN_CHECK_DEF)
+	@mkdir -p $(PNR_LOGS)
 	@if $(FLOORPLAN_CHECK) --def tests/cases/floorplan_bad.def > $(PNR_LOGS)/check_floorplan_bad.log 2>&1; then \
 	  cat $(PNR_LOGS)/check_floorplan_bad.log; echo "check-floorplan: the bad case passed"; exit 1; fi
 	@echo "check-floorplan: the bad case fails as it must ($$(grep -c '^FAIL' $(PNR_LOGS)/check_floorplan_bad.log) failures)"
-	$(FLOORPLAN_CHECK) --def $(PLACED_DEF)
+	$(FLOORPLAN_CHECK) --def $(FLOORPLAN_CHECK_DEF)
