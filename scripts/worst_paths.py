@@ -160,7 +160,8 @@ def main():
             print(f"path-report: FAIL, {error}")
             return 1
         # nets that the ECO added or reconnected; the others keep their connections
-        args.through = [row[1] for row in rows if row[0] == "NETS" and row[2] in ("added", "connection")]
+        args.through = [row[1].replace("\\", "") for row in rows
+                        if row[0] == "NETS" and row[2] in ("added", "connection")]
         if not args.through:
             print(f"path-report: FAIL, no added or reconnected net in {args.through_table}")
             return 1

@@ -45,8 +45,12 @@ if {$::env(PATHS_THROUGH) ne ""} {
   set delay [expr {$::env(PATHS_CHECK) eq "setup" ? "max" : "min"}]
   set report $out/through.rpt
   close [open $report w]
-  foreach name $::env(PATHS_THROUGH) {
-    set nets [get_nets -quiet $name]
+  # names come plain, so brackets are escaped for the pattern
+  foreach name [split $::env(PATHS_THROUGH)] {
+    if {$name eq ""} {
+      continue
+    }
+    set nets [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
     if {[llength $nets] != 1} {
       error "[llength $nets] nets match $name"
     }
