@@ -32,7 +32,8 @@ proc carries_clock {pin name} {
   return 0
 }
 
-# inverting when every arc from the input to the output is negative unate
+# inverting when every arc from the input to the output is negative unate, and neither (-1) when
+# the arcs differ, as at a multiplexer's select
 proc inverts {input output} {
   set senses [lsort -unique [lmap edge [get_timing_edges -from $input -to $output] {get_property $edge sense}]]
   if {$senses eq "negative_unate"} {
@@ -41,7 +42,7 @@ proc inverts {input output} {
   if {$senses eq "positive_unate"} {
     return 0
   }
-  error "the clock passes [get_full_name $input] to [get_full_name $output] with sense '$senses'"
+  return -1
 }
 
 # The tree of a clock on a port is walked from its pad, counting inversions. Each sink counts from the
@@ -66,11 +67,13 @@ proc walk_clock {clock result} {
     error "no single pad behind port [get_full_name $source]"
   }
 
+  # A branch through an arc of no single sense may go on, since it can end at a reset rather than a
+  # clock pin, as spi_cs_n's does at the SPI bit counter; a register clocked behind one is an error.
   set sinks {}
-  set pending [list [list [get_nets -of_objects $pad_output] 0]]
+  set pending [list [list [get_nets -of_objects $pad_output] 0 {}]]
   set seen [dict create]
   while {[llength $pending] > 0} {
-    lassign [lindex $pending 0] net inversions
+    lassign [lindex $pending 0] net inversions through
     set pending [lrange $pending 1 end]
     foreach pin [get_pins -of_objects $net -filter "direction == input"] {
       set pin_name [get_full_name $pin]
@@ -86,9 +89,20 @@ proc walk_clock {clock result} {
       }
       if {[llength $outputs] > 0} {
         foreach output $outputs {
-          lappend pending [list [get_nets -of_objects $output] [expr {($inversions + [inverts $pin $output]) % 2}]]
+          set sense [inverts $pin $output]
+          set branch $through
+          if {$sense < 0} {
+            set sense 0
+            if {$branch eq {}} {
+              set branch "[get_full_name $pin] to [get_full_name $output]"
+            }
+          }
+          lappend pending [list [get_nets -of_objects $output] [expr {($inversions + $sense) % 2}] $branch]
         }
       } elseif {[get_property $pin is_register_clock]} {
+        if {$through ne {}} {
+          error "the clock reaches [get_full_name $pin] through $through, whose arcs have no single sense"
+        }
         lappend sinks [list $pin $inversions]
       }
     }
