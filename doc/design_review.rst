@@ -255,12 +255,15 @@ sign-off checks by their name in the sign-off command.
        nothing. A frame whose ``spi_cs_n`` falls as ``test_mode`` falls finds
        the counter at 48 and is ignored.
      - medium
-     - None in the frozen RTL. The interface states the restriction (Test
-       mode): ``spi_cs_n`` high for 100 ns after ``test_mode`` falls, and five
-       edges of ``clk`` before the first frame makes its request.
-     - ``test-mode-exit`` (fails on both unrestricted exits, passes on two
-       restricted ones); ``test_mode`` (each of three exits follows the
-       restriction with the toggles apart, and its check frame is written)
+     - Release 1.1: in test mode ``spi_cs_n`` high holds the SPI bit counter
+       at 0 except in scan shift, so the SPI domain makes no request between
+       frames and leaves test mode with the counter at 0 and the toggles
+       equal. The fix is a metal-only ECO from spare cells on release 1.0's
+       layout, and ``spi_cs_n`` changes only while ``clk`` is low in test
+       mode.
+     - ``test_mode`` (thirteen ways out of test mode, each followed by a frame
+       that must execute exactly once); ``test-mode-exit`` (passes on the RTL,
+       fails on release 1.0's); run record Release 1.1
    * - S13
      - The sign-off's power and IR drop did not measure the heaviest draw
        that the requirements define. The workload wrote the energy step 27 us
@@ -282,6 +285,44 @@ sign-off checks by their name in the sign-off command.
        run's window on the final and the ECO database (run record Release
        1.0.1); ``power-peak`` (sign-off ``power`` and ``ir`` over the highest
        1 us slice)
+   * - S14
+     - The first version of the S12 fix held the SPI bit counter in test
+       mode with ``spi_cs_n`` alone. A ``rst_n`` pulse while ``spi_cs_n`` is
+       low leaves the reset hold set; ``clk`` in test mode with ``spi_cs_n``
+       still low then runs the counter on a frame that operation drops, its
+       read request is answered, and the hold clears the toggle as
+       ``test_mode`` falls, so a write shifted with ``clk`` stopped is lost.
+     - medium
+     - The test arm takes the frame reset's functional arm, not (reset hold
+       or ``spi_cs_n``), so the hold also holds the counter. The ``scan``
+       constraints give the hold's clock the waveform of ``spi_cs_n``.
+     - ``test_mode`` exits 12 and 13 (``rst_n`` with ``spi_cs_n`` low in test
+       mode and just before it; both fail on the first version); run record
+       Release 1.1
+   * - S15
+     - Two requests waiting for ``clk`` cancel each other: a frame in test
+       mode whose request edge is followed by fewer than five edges of
+       ``clk``, then a frame shifted with ``clk`` stopped after the exit,
+       executes neither. The interface did not say so.
+     - low
+     - The interface states that at most one request may wait for ``clk``,
+       a test-mode frame's included.
+     - ``test_mode`` exit 10 (a frame in test mode followed by edges of
+       ``clk``, then a frame with ``clk`` stopped; both execute)
+   * - S16
+     - The interface let ``spi_cs_n`` change at any time while ``clk`` is low
+       in test mode, while the ``scan`` constraints time it 0 to 10 ns after
+       the falling edge; a change within 1.7 ns of the next rising edge
+       misses recovery at the counter at the slow corner.
+     - low
+     - The interface gives the window, 10 ns after a falling edge of ``clk``
+       at the 50 ns test clock, or with ``clk`` stopped low.
+     - the testbench's assertion on ``spi_cs_n`` in test mode; sign-off
+       ``slack`` in the ``scan`` mode
+
+The review of the S12 fix also found no fault in the ways into and out of
+test mode other than S14, in scan shift and capture, in the functional and
+BIST modes, in the scan-mode timing of the new paths or in the crossings.
 
 The review also recomputed, without finding a fault, the memory read paths of
 all three macro types with a register at the pins (about 1 ns of slack), the

@@ -317,6 +317,9 @@ every board driver as the kit's ``sg13g2_buf_4`` and every output load as
      - asynchronous, low for at least 100 ns (see Reset)
    * - ``test_mode``
      - static, changed only while every clock input is stopped low
+   * - ``spi_cs_n`` in the ``scan`` mode
+     - changes 0 to 10 ns after the falling edge of ``clk``, or while ``clk``
+       is stopped low
    * - every other input in the ``scan`` mode
      - changes 0 to 10 ns after the rising edge of ``clk``, at 20 MHz
    * - every output in the ``scan`` mode
@@ -407,14 +410,16 @@ the edge of ``clk``, against 12 ns.
      - 3.40
      - 2.22
    * - ``fe_a_data[17:0]``, ``fe_a_frame``, ``fe_b_data[17:0]``,
-       ``fe_b_frame``, ``rst_n``, ``scan_en``, ``scan_in[1:0]``, ``spi_mosi``
+       ``fe_b_frame``, ``rst_n``, ``scan_en``, ``scan_in[1:0]``, ``spi_cs_n``,
+       ``spi_mosi``
      - ``clk`` (scan)
      - setup slack
      - 7.39
      - 10.19
      - 11.70
    * - ``fe_a_data[17:0]``, ``fe_a_frame``, ``fe_b_data[17:0]``,
-       ``fe_b_frame``, ``rst_n``, ``scan_en``, ``scan_in[1:0]``, ``spi_mosi``
+       ``fe_b_frame``, ``rst_n``, ``scan_en``, ``scan_in[1:0]``, ``spi_cs_n``,
+       ``spi_mosi``
      - ``clk`` (scan)
      - hold slack
      - 0.22
@@ -545,10 +550,9 @@ Test mode
 ``fe_b_clk`` and ``spi_sclk``) is stopped low. To enter test mode, stop the
 clocks low, raise ``test_mode`` and start ``clk``. The way back takes the same
 steps, and the chip goes on from the state that it holds, with no reset
-needed, but the first SPI frame after ``test_mode`` falls must keep to the
-conditions in Outwash-BLM interface, Test mode (``spi_cs_n`` high for 100 ns
-after the fall and five edges of ``clk`` before the frame's request), or it is
-lost. While ``test_mode`` is high:
+needed. The first SPI frame after ``test_mode`` falls is received whole,
+however soon it follows and whether or not ``clk`` runs. While ``test_mode`` is
+high:
 
 - every clock root is switched to ``clk``, so the forwarded-clock and SPI
   domains run on ``clk``, and the falling-edge capture registers of the
@@ -556,15 +560,23 @@ lost. While ``test_mode`` is high:
 - ``rst_n`` acts on every register directly and FE_RESET has no effect;
 - the clock gates are opened by ``scan_en``;
 - a FIFO overflow no longer clears the permits;
+- the SPI domain takes a frame on ``clk`` only while ``spi_cs_n`` is low, and
+  ``spi_cs_n`` must change within 10 ns after a falling edge of ``clk`` or
+  while ``clk`` is stopped low;
 - ``scan_out[i]`` shows the tail of chain ``i`` (it is low while
   ``test_mode`` is low).
+
+After a scan load the registers hold the tester's data, so the chip needs a
+``rst_n`` pulse before it is used.
 
 Scan
 ~~~~
 
 Every flop whose clock comes from the ``clk`` pad or from a test clock
 multiplexer is a scan flop, 9,971 in all, stitched into two chains. The SPI
-reset-hold flop and the 149 spare flops are in no chain. Each chain starts
+reset-hold flop and the 149 spare flops are in no chain, so the permit
+force's register, a spare flop, is not loaded by scan and the chains keep
+their length. Each chain starts
 with its falling-edge segments, and a lockup latch stands between two
 segments of the same edge (Outwash-BLM specification, Scan chains), so every
 chain shifts by exactly its length.
@@ -656,14 +668,16 @@ standard cell lies within 200 um of one (172.1 um at most). Each group holds
 a ``sg13g2_dfrbp_1`` on the core clock with its reset tied inactive, a NAND2,
 a NOR2, a MUX2, two inverters, two buffers and three tie cells, and every
 input is tied. The spare-cell map of the hand-off views lists every spare cell
-with its group, role, instance, cell, place and orientation. The roles are
-``flop``, ``nand``, ``nor``, ``mux``, ``inv_0``, ``inv_1``, ``buf_0``,
+with its group, role, instance, cell, place and orientation, and in its last
+column (``used_by``) the change that uses it, empty for a free cell. The roles
+are ``flop``, ``nand``, ``nor``, ``mux``, ``inv_0``, ``inv_1``, ``buf_0``,
 ``buf_1``, ``tie_high``, ``tie_low_0`` and ``tie_low_1``. A logic change
-that must leave the base layers as they are is made on the frozen database in
+that must leave the base layers as they are is made on the final database in
 these steps.
 
-1. Find the nets to change in the final netlist, and the spare groups nearest
-   to them in the map.
+1. Find the nets to change in the final netlist, and the free spare groups
+   nearest to them in the map. Check that the groups left whole still keep
+   every standard cell within 200 um.
 2. Take each needed input off its tie cell and connect it to its new net. No
    cell is added, removed, moved or resized. The spare cells are marked
    dont_touch, and the mark is lifted only while a pin is reconnected.
@@ -672,42 +686,76 @@ these steps.
    logic of the two permits in separate groups, so that they share no gate.
 4. Route again only the touched nets, and make the GDS from the new database
    by the same merge, seal ring and fill as the frozen one.
-5. Compare every base layer with the frozen GDS by XOR, and run the change's
-   own sign-off configuration, whose frozen table keeps the ports, pins,
-   outline, placement, clock tree and every layer below Metal1.
+5. Compare every base layer with release 1.0's GDS by XOR, and run the
+   change's own sign-off configuration, whose frozen table keeps the ports,
+   pins, outline, placement, clock tree and every layer below Metal1.
 
-The metal-only ECO of the Outwash-BLM specification (Metal-only ECO) is the
-worked example. It adds CONTROL[2], which forces both permits low, and
-``make eco-layout`` builds it from the frozen database.
+Two changes follow these steps (Outwash-BLM specification, Metal-only ECO).
+Release 1.1 is release 1.0's final database with the fix of the test-mode
+exit, which ``make`` builds after rebuilding release 1.0 (``make base``). The
+permit force adds CONTROL[2], which forces both permits low, on top of release
+1.1, and ``make eco-layout`` builds it.
 
 .. list-table::
    :header-rows: 1
 
-   * - Spare cells
+   * - Change
+     - Spare cells
      - Group
      - Use
-   * - ``flop`` (``sg13g2_dfrbp_1``), ``mux``
+   * - test-mode exit
+     - ``nor``, ``mux``
+     - ``spare_9_6``, 128 um from the SPI bit counter's reset multiplexer
+     - the counter's reset in test mode, from ``rst_n``, the scan enable and
+       the frame reset's functional arm
+   * - permit force
+     - ``flop`` (``sg13g2_dfrbp_1``), ``mux``
      - ``spare_7_6``, nearest to CONTROL
      - the CONTROL[2] register and its hold multiplexer, selected by the
        write strobe of CONTROL
-   * - ``buf_1`` (``sg13g2_buf_2``), ``mux``
-     - ``spare_10_11``, nearest to the register of ``permit_a``
+   * - permit force
+     - ``buf_1`` (``sg13g2_buf_2``), ``mux``
+     - ``spare_10_10``
      - next state of ``permit_a`` forced to 0
-   * - ``buf_1`` (``sg13g2_buf_2``), ``mux``
-     - ``spare_9_11``, nearest to the register of ``permit_b``
+   * - permit force
+     - ``buf_1`` (``sg13g2_buf_2``), ``mux``
+     - ``spare_9_10``
      - next state of ``permit_b`` forced to 0
 
-The change routes 18 nets again and leaves every base layer identical to the
-frozen GDS, and its sign-off finds no cell added, removed, moved or resized.
-Its register takes its reset from a leaf of the register file's reset tree,
-which then drives 8 loads. A further change on top of the ECO must leave these
-six cells alone and take the next nearest groups.
+The groups of the east column (``spare_*_11``) are the only ones within reach
+of some cells along the core's east edge, so a change leaves them whole. The
+permit force therefore takes the next column, 322 and 345 um from the permit
+registers.
+
+The test-mode exit routes 7 nets again and the permit force 18. Each leaves
+every base layer identical to release 1.0's GDS, and each sign-off finds no
+cell added, removed, moved or resized. The PERMIT_FORCE register takes its
+reset from a leaf of the register file's reset tree, which then drives 8
+loads. A further change must leave the used cells alone, which the map marks,
+and take free groups that keep every cell within reach.
+
+Errata
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Erratum
+     - Releases
+     - State
+   * - S12, the first SPI frame after test mode
+     - 1.0 and 1.0.1 lose the frame unless ``spi_cs_n`` stays high for 100 ns
+       after ``test_mode`` falls and ``clk`` makes five edges before the
+       frame's request
+     - fixed in 1.1 by a metal-only change on the 1.0 layout (Outwash-BLM
+       specification, SPI and register file and Metal-only ECO). In test mode
+       ``spi_cs_n`` now changes within 10 ns after a falling edge of ``clk``.
 
 Known limitations
 -----------------
 
-The design is not signed off. The items below stand as of release 1.0 (run
-record Release). Each is a pending item of the sign-off or a miss that the
+The design is not signed off. The items below stand as of release 1.1 (run
+record Release 1.1). Each is a pending item of the sign-off or a miss that the
 project's records list, and each row can be removed or changed on its own.
 
 .. list-table::
@@ -751,12 +799,6 @@ project's records list, and each row can be removed or changed on its own.
        load takes 250 us at 20 MHz. The two scan pads fix the chain count,
        and the test time is accepted.
      - Outwash-BLM design review, S9
-   * - first SPI frame after test mode
-     - The RTL loses the first frame after test mode unless ``spi_cs_n`` stays
-       high for 100 ns after ``test_mode`` falls and ``clk`` makes five edges
-       before the frame's request. ``make test-mode-exit`` breaks both
-       conditions and fails.
-     - Outwash-BLM interface, Test mode; Outwash-BLM design review, S12
    * - power over the sign-off window
      - Over the workload's 10 us window the power analysis counts the
        threshold and cascade memories, which only the coincidence of the
@@ -791,25 +833,29 @@ Hand-off views
    * - constraints of each mode after the clock tree
      - ``outwash_blm_func.sdc``, ``outwash_blm_scan.sdc``,
        ``outwash_blm_bist.sdc``
-   * - spare-cell map (group, role, instance, cell, place)
+   * - spare-cell map (group, role, instance, cell, place, the change that
+       uses the cell)
      - ``outwash_blm_spares.csv``
    * - scan shift and memory BIST simulations on the final netlist
      - ``outwash_blm_scan.txt``, ``outwash_blm_bist.txt``
+   * - base-layer XOR result against release 1.0's GDS
+     - ``outwash_blm_xor.txt``
 
-``make eco-layout`` writes the ECO's GDS and both netlists into
-``build/views/eco`` under the same names, and ``make eco-signoff`` adds the
-ECO's base-layer XOR result against the frozen GDS (``outwash_blm_xor.txt``).
+``make eco-layout`` writes the permit-force ECO's GDS, both netlists and its
+spare-cell map into ``build/views/eco`` under the same names, and ``make
+eco-signoff`` adds its base-layer XOR result against release 1.0's GDS
+(``outwash_blm_xor.txt``).
 ``make views-checksums`` prints the size and SHA-256 of every built view. The
 GDS is written without time stamps, so every view, the GDS included, repeats
 byte for byte when it is built again from the same commit. The release notes
 give the checksums of the release run.
 
-The small views are committed under ``views/``, the XOR result under
-``views/eco/``, as they are built. Each starts with a comment line that names
+The small views are committed under ``views/``, the ECO's XOR result and
+spare-cell map under ``views/eco/``, as they are built. Each starts with a comment line that names
 its generator, the commit of the last change to the layout's sources and the
 record of the run that made the layout, for example::
 
-   # outwash_blm.lef: generated by flow/views.tcl from commit 8b2270a, run 08-release
+   # outwash_blm.lef: generated by flow/views.tcl from commit bc989ac, run 10-release-1.1
 
 The sign-off fails where a committed view differs from the one just built
 (timing models by more than 1 %), so a change to the layout needs its views

@@ -430,9 +430,11 @@ Read data is taken into the shifter at the 16th rising edge if the core has
 answered before the 14th. A memory or window read that is answered later
 returns 0 in that frame, and the access still completes. At 10 MHz every
 access is answered in time. The core clock may stop while frames are
-shifted, except for the first frame after test mode (see Test mode). A request
+shifted, the first frame after test mode included (see Test mode). A request
 then waits in the SPI domain and executes at the 4th or 5th edge of ``clk``
-after the clock runs again. A frame that ends before its 48th rising edge
+after the clock runs again. At most one request may wait: a second request
+made while one waits cancels both. A request made by a frame in test mode
+waits in the same way when ``clk`` stops within five edges after it. A frame that ends before its 48th rising edge
 writes nothing. A read frame that ends after its 8th rising edge has made its
 read, with its side effects. Reads and writes of addresses that are not listed
 return 0 and change nothing, and reserved bits read 0.
@@ -801,22 +803,29 @@ effect and ``scan_out`` is low. ``test_mode`` may change only while every clock
 input is stopped low.
 
 The chip goes on from the state that it holds when ``test_mode`` falls, and no
-reset is needed, but the first SPI frame after that needs two conditions:
+reset is needed. The first SPI frame after that is received whole, whatever
+``spi_cs_n``, ``rst_n`` and ``clk`` did in test mode and however soon the frame
+follows: ``spi_cs_n`` may fall as ``test_mode`` falls, and the frame may be
+shifted with ``clk`` stopped.
 
-- ``spi_cs_n`` is high when ``test_mode`` falls and stays high for at least
-  100 ns after it;
-- ``clk`` makes at least five rising edges after ``test_mode`` falls and
-  before the frame makes its request (its 8th rising edge for a read, its
-  48th for a write).
+In test mode the SPI domain runs on ``clk`` and ``rst_n`` resets it directly,
+as every other register. Outside scan shift (``scan_en`` low), ``spi_cs_n``
+high also holds its bit counter at 0, and so does the reset hold from a
+``rst_n`` pulse until ``spi_cs_n`` falls again. The SPI domain therefore takes
+a frame only while ``spi_cs_n`` is low, and none that was in progress when
+``rst_n`` rose, as in operation, and it makes no request between frames. A frame in test mode is shifted on ``clk`` with ``spi_cs_n`` low; its
+first rising edge of ``clk`` after ``spi_cs_n`` falls takes bit 0. In test mode
+``spi_cs_n`` changes within 10 ns after a falling edge of ``clk`` at the test
+clock of 50 ns, or while ``clk`` is stopped low, as it changes after a falling
+edge of ``spi_sclk`` in operation. With
+``scan_en`` high the counter is not held, so that the scan chains shift
+whatever ``spi_cs_n`` is; after scan shift, as after any scan load, the chip
+needs a reset before it is used.
 
-In test mode the SPI domain runs on ``clk`` with ``spi_cs_n`` high, so its
-bit counter passes through a frame of zeros and makes a read request, which
-the core answers. A ``rst_n`` pulse since the last fall of ``spi_cs_n`` holds
-the SPI domain in reset once ``test_mode`` falls, which clears its request
-toggle while the core keeps the answered one. Without edges of ``clk`` in
-between, the first frame's request can then only cancel that difference and
-is never executed. A write writes nothing, and a read returns the data of the
-previous read without its side effects. With one or two edges the request
-can execute twice. Without ``spi_cs_n`` high, the bit counter is
-left at the end of a frame and the whole frame is ignored. Frames after the
-first are received as usual.
+Release 1.0 lacked the hold of the counter in test mode (erratum S12 of the
+design review). There, ``clk`` in test mode with ``spi_cs_n`` high ran the
+counter through a frame of zeros, whose read request the core answered, and
+left it at 48. A frame whose ``spi_cs_n`` fell as ``test_mode`` fell was then
+ignored, and after a ``rst_n`` pulse in test mode the SPI reset hold cleared
+the request toggle at the exit while the core kept the answered one, so that
+a frame shifted with ``clk`` stopped wrote nothing.

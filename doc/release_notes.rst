@@ -1,6 +1,212 @@
 Outwash-BLM release notes
 =========================
 
+Release 1.1
+-----------
+
+Release 1.1 mends erratum S12, the loss of the first SPI frame after test
+mode, by a metal-only change on the layout of release 1.0. The RTL of record
+holds the fix. Release 1.0's final database is rebuilt from committed files,
+with its GDS checksum, and the fix is a scripted ECO on it from spare cells:
+no cell is added, removed, moved or resized, and every base layer is
+identical to release 1.0's. The permit-force ECO is applied on top of the new
+database.
+
+The figures of this release come from the release run (run record Release
+1.1) of commit 454a716: ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+checkout, which rebuilt release 1.0 to its checksum first, ``signoff run
+--release`` on the design and on the ECO in the same build, then ``make
+power-report``, ``make power-peak``, ``make path-report`` and ``make
+workload-events`` on both databases and ``make eco-paths``. The commits after
+it change documents, the report scripts, the ECO picture and the floorplan
+check of ``make test``, none of which the layout or the sign-off run reads.
+The release is **not signed off**.
+
+Changes
+~~~~~~~
+
+- RTL: in test mode the SPI bit counter is held at 0 while ``spi_cs_n`` is
+  high or the reset hold is set, except in scan shift (specification, SPI and
+  register file). The SPI domain then takes frames in test mode only as in
+  operation and leaves test mode consistent with the register file, so the
+  first frame after test mode is received whole however it follows. The
+  interface loses the two conditions that release 1.0 put on that frame.
+- Interface: in test mode ``spi_cs_n`` changes within 10 ns after a falling
+  edge of ``clk`` or with ``clk`` stopped, and at most one request may wait
+  for ``clk``. The ``scan`` constraints take ``spi_cs_n`` and the reset hold's
+  clock from the falling edge of ``clk``.
+- Layout: ``make base`` rebuilds release 1.0 in a patched copy and checks its
+  GDS against ``eco/release_1_0.sha256``. The final database is the test-mode
+  exit ECO on it, from the NOR2 and the multiplexer of ``spare_9_6``, with 7
+  nets routed again. The permit force on top takes ``spare_7_6``,
+  ``spare_10_10`` and ``spare_9_10``, so that the groups left whole keep every
+  cell within 200 um.
+- Testbench: the ``test_mode`` run leaves test mode in thirteen ways, each
+  followed by a frame that must execute exactly once, and an assertion holds
+  ``spi_cs_n`` to its test-mode timing. ``make test-mode-exit`` (in ``make
+  test``) passes on the RTL and must fail on release 1.0's.
+- Checks: the spare map names the ECO that uses each cell, the reach check
+  counts only whole groups, both XOR checks compare with release 1.0's GDS,
+  ``make equiv-final`` proves the final netlist equal to the RTL with
+  ``test_mode`` free, and ``make eco-paths`` reports the worst paths through
+  each ECO's nets.
+- Design review finding S12 is closed.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 1.1
+     - Permit-force ECO on it
+   * - ``make signoff SIGNOFF_FLAGS=--record``
+     - SIGNOFF OPEN, 29 passed; open: mutants
+     - SIGNOFF OPEN, 29 passed; open: mutants
+   * - ``signoff run --release``
+     - SIGNOFF FAIL, 30 passed; failed: mutants
+     - SIGNOFF FAIL, 30 passed; failed: mutants
+
+Both databases: frozen table and cell goals passed (no cell added, removed,
+moved or resized; 7 and 22 nets rewired), every base layer identical to
+release 1.0's by the project's XOR, setup +0.452 and +0.450 ns, hold +0.047
+ns, DRC 0, LVS passed. Bench 18 of 18, with the thirteen exits in the
+``test_mode`` run, coverage 99.1 % of lines and 98.9 % of branches, gatesim
+24 of 24 on both netlists of each, and mutants 25 of 30 with 20 of 20 in
+control logic, the survivors of release 1.0. The project's scan, BIST,
+four-state reset, permit, utilization, decap, spare, TopMetal2 and clock
+checks pass on both, and ``make equiv-final`` proves release 1.1's netlist
+equal to the RTL with ``test_mode`` free.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Over the workload's window, 955.199 to 965.178 us, the sign-off gives
+59.21 mW and a drop of 0.363 % (4.36 mV, VSS) on both databases. Over the
+highest 1 us slice, 960.199 to 961.199 us (``make power-peak``), it gives
+75.86 mW and 0.441 % (5.29 mV, VSS) on both, which is 0.551 % at 1.25 times
+that power, against 2 %. The project's own report gives 58.89 mW over the
+window and 75.17 mW over that slice, as in release 1.0.1.
+
+Views
+~~~~~
+
+Built by the release run; a build of the working tree gave the same SHA-256
+for every file. The small views equal the committed ones under ``views/``.
+Release 1.0's GDS, rebuilt by ``make base``, keeps its SHA-256
+``692fee3a82428151412230ecf98ae76311b5310a862b43378c0a2b4cf60a3224``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Bytes
+     - SHA-256
+     - Against release 1.0
+   * - ``eco/outwash_blm.gds``
+     - 130,672,862
+     - ``2a53b57b1de5385bb6f859a48a35f92a1aac920be858cdb90caf565f8d31a882``
+     - the permit force on release 1.1 (groups spare_7_6, spare_10_10, spare_9_10)
+   * - ``eco/outwash_blm.v``
+     - 8,688,635
+     - ``749370e1d70cd6a1c22e38db131461470160c8640a913f2fac492f931af5d6f0``
+     - as the ECO GDS
+   * - ``eco/outwash_blm_lvs.v``
+     - 17,591,204
+     - ``a47a4965937e08c746c95e0446ae6184ca299c7eb8543c55d56ee2938169bd32``
+     - as the ECO GDS
+   * - ``eco/outwash_blm_spares.csv``
+     - 108,760
+     - ``8a3f8d7c7e77fec7d658e8bc329c34f0a1ca9629269f34203b0e1421cfaa7f9f``
+     - new: the ECO's spare map, cells marked by the ECO that uses them
+   * - ``eco/outwash_blm_xor.txt``
+     - 516
+     - ``ced063eb08d3013c80b9ba643a8fc1753c0b254a602eb1955b297c1a2ddef0a0``
+     - against release 1.0's GDS, 21 layers identical; header
+   * - ``outwash_blm.gds``
+     - 130,667,236
+     - ``1fc6b7bf53fdd311d77dd328c816f448d9de565d0a0d6207e773fcac17af3d7b``
+     - the test-mode exit ECO: two spare cells wired, seven nets routed again, their fill
+   * - ``outwash_blm.lef``
+     - 29,181
+     - ``a125dd998582d16ca6d9d20dd6a406e36545d3e86a020e92e234c1c7e30ca333``
+     - header only
+   * - ``outwash_blm.v``
+     - 8,688,299
+     - ``6fae10c9657692efd0615b3ff1e91341b02c5297dd2166aa31ff988f64142f7c``
+     - two spare cells connected
+   * - ``outwash_blm_bist.sdc``
+     - 28,006
+     - ``babe1e8e7096c449082dff4148fab29a6930793b70f6368f802d5bc66250a47d``
+     - header only
+   * - ``outwash_blm_bist.txt``
+     - 202
+     - ``ea3721577436822d8176cc635953bf66f27b875bf73b13d0356f1b2de40cdfab``
+     - header only
+   * - ``outwash_blm_fast.lib``
+     - 244,309
+     - ``958ce9180c628cc2c69c91d40fcc995ff6d27e40c9af5aabfa7845b92445446d``
+     - header, and arc values in their last digits, from the rerouted nets
+   * - ``outwash_blm_fast.spef``
+     - 82,626,460
+     - ``80cedf932f58b3b5b3ddfe10642a97002824ec9a27ac423cffc3889c357c6d34``
+     - the rerouted nets
+   * - ``outwash_blm_func.sdc``
+     - 28,006
+     - ``1d29ab57f340c7cedec9136dcdd63aef782830832f0e4e2283a474b280a70838``
+     - header only
+   * - ``outwash_blm_lvs.v``
+     - 17,590,868
+     - ``164cc43d76dcd98ca7d1dc1caf3fcbbdd093f2cb7460f6bb2fd9c8e82a40b118``
+     - two spare cells connected
+   * - ``outwash_blm_scan.sdc``
+     - 18,596
+     - ``b16ce7cf5f7326edd926aee7ba9e0c2c39e7862dc8de3feec0afdf754ebca10e``
+     - spi_cs_n and the reset hold's clock from the falling edge of clk; header
+   * - ``outwash_blm_scan.txt``
+     - 432
+     - ``6297049423297c93e80700fadb14a38e6699d380922d978be4f5a0669510cc8c``
+     - header only
+   * - ``outwash_blm_slow.lib``
+     - 245,129
+     - ``ae3499b1c60c842350640ba6b9682d2a77b08f48c8cb06e1a66572beaaa72592``
+     - as the fast model
+   * - ``outwash_blm_slow.spef``
+     - 82,626,455
+     - ``08a1be16c55710b097e9bd72895bf573e55896a86f6c5ab31bc49a71f1665e85``
+     - the rerouted nets
+   * - ``outwash_blm_spares.csv``
+     - 108,688
+     - ``c23a2234d318079fad3058ad62540604a0af390c09bd5f40ffc9adfde6b5d588``
+     - column used_by, with the two cells of spare_9_6; header
+   * - ``outwash_blm_typ.lib``
+     - 243,907
+     - ``38f2b00532e339110fca3fb6e965375b43e900022fa8208ac792ac0d38fe3f44``
+     - as the fast model
+   * - ``outwash_blm_typ.spef``
+     - 82,626,462
+     - ``45a097e7db884b5403edbfdb0573ced4e9c29c9acecce5fee290228404951cb8``
+     - the rerouted nets
+   * - ``outwash_blm_xor.txt``
+     - 516
+     - ``4e88ced7b374458abca1a62178c67b1d73b56deefa8a009fb680752bd3f24e64``
+     - new: the base layers against release 1.0's GDS, 21 identical
+
+Open items
+~~~~~~~~~~
+
+- Mutants 25 of 30 against 26, with 20 of 20 in control logic, on both
+  databases. The release 1.1 RTL keeps release 1.0's draw and its five
+  survivors, and the pending row stays a tool row.
+- The sign-off's equivalence and register checks hold ``test_mode`` at 0, so
+  they cannot see the fix; ``make equiv-final`` stands in.
+- A fresh layout of the RTL of record places a cell 201 um from a spare
+  group; release 1.1 keeps release 1.0's placement (172.1 um).
+- The bench's exits 5 and 6 change ``test_mode`` with ``clk`` running, which
+  the interface does not allow; they pass.
+- The kit's extra DRC rules are left out, as in release 1.0.
+
 Release 1.0.1
 -------------
 

@@ -338,6 +338,27 @@ the frame length and the 100 ns between frames keep it so. Memory and window
 reads go to the lane that holds the word, which answers each request exactly
 once, with 0 at once during a clear pass.
 
+In test mode the SPI target runs on ``clk``, and ``rst_n`` resets it directly.
+The test arm of its bit counter's reset multiplexer takes ``rst_n`` together
+with the scan enable and the frame reset's functional arm, not (reset hold or
+``spi_cs_n``), so that ``spi_cs_n`` high, and the reset hold after ``rst_n``
+until ``spi_cs_n`` falls, hold the counter at 0 except in scan shift. The SPI
+target then takes a frame only while ``spi_cs_n`` is low and none that was in
+progress when ``rst_n`` rose, as in operation, and leaves test mode with the
+counter at 0 and its request toggle equal to the register file's
+acknowledge. The first frame after test mode is therefore received whole
+however it follows.
+
+Release 1.0 had ``rst_n`` alone on that arm (design review S12). There, ``clk``
+in test mode with ``spi_cs_n`` high ran the counter through a frame of zeros,
+made a read request that the register file answered, and left the counter at
+48. A frame whose ``spi_cs_n`` fell as ``test_mode`` fell found the counter at
+48 and was ignored. After a ``rst_n`` pulse in test mode with no fall of
+``spi_cs_n`` since, the reset hold cleared the request toggle as ``test_mode``
+fell, while the register file kept the answered one, so that a frame shifted
+with ``clk`` stopped only cancelled the difference. Release 1.1 mends this with
+spare cells (Metal-only ECO).
+
 Alignment and FIFO depth
 ------------------------
 
@@ -422,6 +443,12 @@ through a reset-hold flop that ``rst_n`` sets, so it never leaves reset on an
    * - ``spi_cs_n`` to the SPI resets
      - reset-hold flop on the falling edge of ``spi_cs_n``, which falls at
        least 50 ns before the first rising edge of ``spi_sclk``
+   * - ``spi_cs_n``, the reset hold and the scan enable to the SPI bit
+       counter, in test mode
+     - asynchronous clear of the counter; ``spi_cs_n`` changes, and the reset
+       hold clears, within 10 ns after a falling edge of ``clk``, and the scan
+       enable comes from a leaf of its tree that feeds the SPI flops' scan
+       enables, behind their hold repair
    * - ``rst_n``, CONTROL.FE_RESET_x
      - asynchronous assertion, release through ``blm_reset_sync``
 
@@ -457,7 +484,11 @@ resistors, so ``scan_en`` is ANDed with ``test_mode`` in a kept
 ``scan_out`` is the tail of its chain ANDed with ``test_mode``. The
 falling-edge capture registers take the inverted clock, so in test mode they
 run on the falling edge of ``clk``. The FIFO overflow clear of the permits is
-blocked in test mode.
+blocked in test mode. The SPI target takes frames in test mode only while
+``spi_cs_n`` is low (SPI and register file), and ``spi_cs_n`` then changes
+within 10 ns after a falling edge of ``clk``, as it changes after a falling
+edge of ``spi_sclk`` in operation. The ``scan`` constraints give it that input
+delay, and the reset hold's clock that waveform.
 
 Scan chains
 -----------
@@ -1077,7 +1108,9 @@ macro or halo moves its group to the nearest row, and a cell still out of reach
 gets a group of its own. Each group holds a ``sg13g2_dfrbp_1`` on the core
 clock, a NAND2, a NOR2, a MUX2, two inverters, two buffers and three tie
 cells, with all inputs tied. The final placement has 149 groups, and the
-farthest standard cell lies 172.1 um from one. Before detailed routing, decap
+farthest standard cell lies 172.1 um from one. Release 1.1 uses cells of one
+group and the permit force those of three more, and the 148 and 145 groups
+that they leave whole keep the farthest cell at 172.1 um. Before detailed routing, decap
 cells fill 60 % of the free row area, and the stage fails below 50 %. Filler
 cells take the rest. ``make views`` writes the spare-cell map with the other
 hand-off views.
@@ -1085,26 +1118,89 @@ hand-off views.
 Metal-only ECO
 --------------
 
-The ECO adds CONTROL[2] (PERMIT_FORCE). While it is 1, both permit registers
-are cleared at every edge and arming is refused. Once it is 0 again the
-permits stay low until they are armed. The bit is write-only and reads 0,
+Release 1.1 keeps release 1.0's layout, outline and closed timing. Its final
+database is release 1.0's, rebuilt from committed files in a copy of the
+project whose RTL and scan constraints ``eco/release_1_0.patch`` turns back
+into release 1.0's (``make base``). The copy's GDS must have release 1.0's
+SHA-256, ``eco/release_1_0.sha256``. Two metal-only ECOs then work on routed
+databases: the test-mode exit on release 1.0's, which gives release 1.1, and
+the permit force on release 1.1's. Each is a script that reconnects spare
+cells, adds, removes, moves and resizes no cell, routes only the touched nets
+again and makes its GDS by the same merge, seal ring and fill. A project
+script compares every base layer of each GDS with release 1.0's by XOR. Each
+database has a sign-off configuration with the same limits, a frozen table
+against the database below it that keeps ports, pins, outline, placement,
+clock tree and every layer below Metal1, and goals of no cell added, removed,
+moved or resized.
+
+A spare is used once an ECO has connected it: its output drives a net, or an
+input is driven by anything but a tie cell of its group. The spare-cell map
+names the ECO that uses each cell, and the reach check counts only the groups
+that the ECOs left whole.
+
+Test-mode exit
+~~~~~~~~~~~~~~
+
+The fix of S12 (SPI and register file) replaces the test arm of the SPI bit
+counter's reset multiplexer, ``rst_n``, by ``rst_n`` and (scan enable or not
+(reset hold or ``spi_cs_n``)). The frame reset's functional arm already holds
+not (reset hold or ``spi_cs_n``), so two cells of one group build the new arm
+on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Inputs
+     - Use
+   * - ``sg13g2_nor2_1``
+     - the scan enable, the frame reset's functional arm
+     - low in scan shift or while the frame reset is released
+   * - ``sg13g2_mux2_1``
+     - ``rst_n`` at A0 and the select from the NOR2, A1 left on its tie low
+     - the new test arm, at A1 of the counter's reset multiplexer
+
+``rst_n`` comes from the net that fed the old arm, the frame reset's arm from
+the nearest net of its buffer tree with a load to spare, and the scan enable
+from the nearest net of its tree that drives scan enables of SPI flops. That
+net lies behind the hold repair of those flops, so the counter's reset is
+released in scan mode no earlier than their shift enable. The group's
+inverter stands by for a leaf of the other polarity. An earlier leaf, ahead of
+the repair, missed removal by 0.59 ns at the fast corner. The new arm is
+selected only in test mode. At the tester budget of the other inputs,
+``spi_cs_n`` missed removal at the counter by 0.73 ns at the slow corner, so
+the ``scan`` constraints take ``spi_cs_n`` from the falling edge of ``clk``,
+and the reset hold's clock 0 to 10 ns after it, which the interface now
+states. A first version of the fix took ``spi_cs_n`` alone; it lost the first
+frame after a ``rst_n`` pulse while ``spi_cs_n`` was low, since the counter
+then ran in test mode on a frame that operation drops.
+
+The group is ``spare_9_6``, whose multiplexer stands 128 um from the counter's
+reset multiplexer. ``spare_8_6`` is 10 um nearer, but with the permit force's
+groups in use it would leave 13 cells beyond the 200 um reach, and
+``spare_9_6`` leaves the farthest cell where it was.
+
+Permit force
+~~~~~~~~~~~~
+
+The permit force adds CONTROL[2] (PERMIT_FORCE). While it is 1, both permit
+registers are cleared at every edge and arming is refused. Once it is 0 again
+the permits stay low until they are armed. The bit is write-only and reads 0,
 since the spares cannot reach the register file's read multiplexer. The bit
 was reserved before the ECO, so software that writes reserved bits of CONTROL
-as 1 now removes both permits. The RTL and
-testbench change is a patch (``eco/permit_force.patch``) that the build
-applies to a copy of the project. The copy's own synthesis is the reference
-for the ECO's equivalence check, and its testbench checks the bit at the end
-of the ``clear`` run.
+as 1 now removes both permits. The RTL and testbench change is a patch
+(``eco/permit_force.patch``) that the build applies to a copy of the project.
+The copy's own synthesis is the reference for the ECO's equivalence check, and
+its testbench checks the bit at the end of the ``clear`` run.
 
-The ECO script works on the frozen final database and moves no cell. It takes
-the write strobe of CONTROL from the frozen netlist, as the select that holds
-CONTROL[1], and builds the new register from the spare group nearest to
-CONTROL: its flop, reset from the nearest leaf of the register file's reset
-tree that has a load to spare under the fanout limit of 8, and its
-multiplexer as the hold path. Each permit register gets the multiplexer and a buffer of the
-spare group nearest to it, so the two permits still share no gate. Only the
-touched nets are routed again, and the GDS is made from the ECO database by
-the same merge, seal ring and fill as the frozen one.
+The ECO script works on release 1.1's final database and moves no cell. It
+takes the write strobe of CONTROL from the netlist, as the select that holds
+CONTROL[1], and builds the new register from a spare flop, reset from the
+nearest leaf of the register file's reset tree that has a load to spare under
+the fanout limit of 8, with the group's multiplexer as the hold path. Each
+permit register gets the multiplexer and a buffer of a group of its own, so
+the two permits still share no gate. It leaves out every group with a used
+cell.
 
 .. list-table::
    :header-rows: 1
@@ -1113,22 +1209,27 @@ the same merge, seal ring and fill as the frozen one.
      - Spare group
      - Use
    * - ``sg13g2_dfrbp_1``
-     - nearest to CONTROL
+     - ``spare_7_6``, nearest to CONTROL
      - PERMIT_FORCE
    * - ``sg13g2_mux2_1``
-     - nearest to CONTROL
+     - ``spare_7_6``
      - hold unless CONTROL is written
    * - ``sg13g2_buf_2``, ``sg13g2_mux2_1``
-     - nearest to ``permit_a``'s register
+     - ``spare_10_10``, 322 um from ``permit_a``'s register
      - next state of ``permit_a`` forced to 0
    * - ``sg13g2_buf_2``, ``sg13g2_mux2_1``
-     - nearest to ``permit_b``'s register
+     - ``spare_9_10``, 345 um from ``permit_b``'s register
      - next state of ``permit_b`` forced to 0
 
-The ECO has a sign-off configuration of its own with the same limits, a
-frozen table that keeps ports, pins, outline, placement, clock tree and every
-layer below Metal1, and goals of no cell added, removed, moved or resized. A
-project script compares every base layer of the two GDS files by XOR.
+The groups of the permits are named in the flow's settings. The nearest ones,
+``spare_10_11`` and ``spare_9_11``, stand in the east column, and those groups
+are the only ones within reach of some cells along the core's east edge:
+taking them left 37 cells beyond 200 um, the farthest at 298.9 um. The nearest
+groups whose use keeps every cell within reach are those of the next column.
+
+Neither ECO adds a flop to the scan chains. PERMIT_FORCE is a spare flop on
+``clk`` outside the chains, so the chains keep 5,008 and 4,963 flops, and it is
+the one register on ``clk`` that scan does not load.
 
 Budgets at the slow corner
 --------------------------
@@ -1244,10 +1345,20 @@ sums follow in closed form) and time their accesses against the pins.
    * - ``test_mode``
      - ``rst_n`` with the clocks stopped and ``test_mode`` high, FIFO traffic
        on ``clk`` in test mode, a 100 ns ``rst_n`` with ``clk`` stopped and a
-       register write shifted on ``clk`` from the first edge after it, and
-       the return to the functional clocks at three phases of group B, each
-       without a link error; the lanes then align and run with equal
-       popped-word counts
+       register write shifted on ``clk`` with ``spi_cs_n`` low from the first
+       edge after it, and the return to the functional clocks at three phases
+       of group B, each without a link error; the lanes then align and run
+       with equal popped-word counts. Then thirteen ways out of test mode,
+       each followed by a THR_DATA access that must execute exactly once:
+       ``spi_cs_n`` high and ``clk`` edges before the frame, with and without
+       ``rst_n`` in test mode; a write shifted with ``clk`` stopped after
+       ``rst_n``; ``spi_cs_n`` falling with ``test_mode``, and 1 ns before and
+       after it with ``clk`` running; ``rst_n`` just before and just after the
+       exit; a read as the first frame; a frame in test mode just before the
+       exit; a frame split by ``spi_cs_n`` high with ``scan_en`` low and high;
+       ``rst_n`` while ``spi_cs_n`` is low, in test mode and just before it.
+       ``spi_cs_n`` may change in test mode only within 10 ns after a falling
+       edge of ``clk`` or with ``clk`` stopped
 
 Memory BIST is verified by planting defects. The testbench runs with its own
 models of the three macro types (``tb/blm_sram_defect.sv``), which wrap the
@@ -1265,7 +1376,9 @@ the synthesized and the final netlist.
 The project's own checks cover the scan shift through both chains, a
 four-state reset simulation, memory BIST on the netlist, the two permit cones,
 utilization, decap share, spare-cell reach, TopMetal2 spacing, clock insertion
-and skew, and the floorplan and scan targets. The design review lists what
+and skew, the floorplan and scan targets, and the equivalence of the final
+netlist with the RTL with ``test_mode`` free, since the sign-off's check holds
+it at 0. The design review lists what
 each finding is covered by.
 
 Three mutants of the sign-off's mutant check are believed to change no output,

@@ -120,3 +120,13 @@ parentheses; the rows before the frozen layout give only the second.
      - 0
      - 1.085
      - 09-release-1.0.1
+   * - release 1.1: test-mode exit as a metal-only ECO on release 1.0, permit force on top, from a clean
+       checkout
+     - GDS, full sign-off and release runs
+     - +0.452
+     - 0
+     - +0.047
+     - 9 (0 short)
+     - 0
+     - 1.085
+     - 10-release-1.1
