@@ -27,6 +27,24 @@ power-report: $(CELL_MODELS)
 	  --until "$(SIM_UNTIL)" --runner "$(REPORT_RUNNER) $(REPORT_THREADS)" --script scripts/power_report.tcl \
 	  --slice-ns $(POWER_SLICE_NS) --fine-ns $(POWER_FINE_NS) --jobs $(POWER_JOBS) --work $(POWER_DIR)
 
+# A power estimate of a stage before routing (the clock tree's by default), over the same workload,
+# with placement parasitics at the platform's layer RC: a change is judged with it before a full run.
+# Its figures are estimates and stand in no record of the final database.
+ESTIMATE_DB ?= $(CTS).odb
+ESTIMATE_DIR ?= $(BUILD)/power_estimate
+
+.PHONY: power-estimate
+power-estimate: SIM_THREADS = 1
+power-estimate: $(CELL_MODELS)
+	@mkdir -p $(ESTIMATE_DIR)
+	ESTIMATE_LIBS="$(REPORT_LIBS_TYPICAL)" ESTIMATE_DB=$(ESTIMATE_DB) ESTIMATE_SDC=$(SDC_FUNC) ESTIMATE_OUT=$(ESTIMATE_DIR) \
+	  $(PNR_RUN) scripts/power_estimate.tcl > $(ESTIMATE_DIR)/stage.log 2>&1 || { tail -20 $(ESTIMATE_DIR)/stage.log; exit 1; }
+	python3 scripts/power_slices.py --design design.json --signoff $(SIGNOFF_LAYOUT) --netlist $(ESTIMATE_DIR)/stage.v \
+	  --def $(ESTIMATE_DIR)/stage.def --spef $(ESTIMATE_DIR)/stage.spef --libs $(REPORT_LIBS_TYPICAL) --lef $(CHECK_LEFS) \
+	  --sdc $(SDC_FUNC) --models $(SIM_MODELS) --simulator "$(CHECK_SIM)" --activity "$(SIM_ACTIVITY)" \
+	  --until "$(SIM_UNTIL)" --runner "$(REPORT_RUNNER) $(REPORT_THREADS)" --script scripts/power_report.tcl \
+	  --slice-ns 100000 --fine-ns 0 --jobs $(POWER_JOBS) --work $(ESTIMATE_DIR)/power
+
 # The sign-off's power and IR drop over the highest fine slice of the report alone, in a folder of
 # its own. It reads the layout and the slices as they stand.
 POWER_PEAK_DIR := $(BUILD)/power_peak
@@ -51,8 +69,8 @@ path-report:
 	  --runner "$(REPORT_RUNNER) 1" --script scripts/worst_paths.tcl \
 	  --count $(PATHS_COUNT) --jobs $(REPORT_THREADS) --work $(PATHS_DIR)
 
-# worst paths through the nets that each ECO added or reconnected: release 1.1's against release
-# 1.0, with the sign-off's parasitics, and the permit force's against release 1.1, with its own run's
+# worst paths through the nets that the permit force added or reconnected, against the frozen
+# database, with its own run's parasitics
 ECO_PATHS_DIR := $(BUILD)/eco_paths
 ECO_SIGNOFF_OUT ?= $(ECO_SRC)/build/signoff
 ECO_PATHS = python3 scripts/worst_paths.py --lef $(CHECK_LEFS) \
@@ -63,10 +81,6 @@ ECO_PATHS = python3 scripts/worst_paths.py --lef $(CHECK_LEFS) \
 .PHONY: eco-paths
 eco-paths:
 	@mkdir -p $(ECO_PATHS_DIR)
-	python3 scripts/eco_nets.py --frozen $(BASE_PNR)/7_final.def --eco $(FINAL_DEF) \
-	  --report $(ECO_PATHS_DIR)/test_mode_exit_nets.tsv
-	$(ECO_PATHS) --def $(FINAL_DEF) --parasitics $(SIGNOFF_OUT)/parasitics \
-	  --through $(ECO_PATHS_DIR)/test_mode_exit_nets.tsv --work $(ECO_PATHS_DIR)/test_mode_exit
 	python3 scripts/eco_nets.py --frozen $(FINAL_DEF) --eco $(ECO_PNR)/7_final.def \
 	  --report $(ECO_PATHS_DIR)/permit_force_nets.tsv
 	$(ECO_PATHS) --def $(ECO_PNR)/7_final.def --parasitics $(ECO_SIGNOFF_OUT)/parasitics \
