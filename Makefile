@@ -78,20 +78,27 @@ $(PNR_DIR)/equiv.pass: $(PNR_DIR)/equiv.sha
 
 equiv-placed: $(PNR_DIR)/equiv.pass
 
-# Equivalence of release 1.1's final netlist with the RTL, test_mode free. The sign-off's own check
-# holds test_mode at 0, where the test-mode exit's change is never selected, so release 1.0's
-# netlist must differ from the RTL here.
+# Equivalence of the final netlist with the RTL, test_mode free. The sign-off's own check holds
+# test_mode at 0, where the test-mode exit's change of release 1.1 is never selected, so here the
+# netlist must also differ from release 1.0's RTL, which eco/release_1_0.patch makes of a copy.
 FINAL_EQUIV_DIR := $(BUILD)/equiv_final
+RELEASE_1_0_RTL := $(FINAL_EQUIV_DIR)/release_1_0_rtl
 
-equiv-final: $(FINAL_NETLIST) $(BASE_PNR)/7_final.v $(NETLIST)
+$(RELEASE_1_0_RTL)/.patched: $(RTL) $(SDC_SCAN) eco/release_1_0.patch
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp --parents -t $(@D) $(RTL) $(SDC_SCAN)
+	patch -p1 -s -d $(@D) < eco/release_1_0.patch
+	touch $@
+
+equiv-final: $(FINAL_NETLIST) $(NETLIST) $(RELEASE_1_0_RTL)/.patched
 	@mkdir -p $(FINAL_EQUIV_DIR)
 	$(EQUIV_RUN) $(FINAL_NETLIST) $(SYN_DIR)/stages $(FINAL_EQUIV_DIR)/final $(RTL)
-	@if $(EQUIV_RUN) $(BASE_PNR)/7_final.v $(SYN_DIR)/stages $(FINAL_EQUIV_DIR)/base $(RTL) \
-	  > $(FINAL_EQUIV_DIR)/base.log 2>&1; then cat $(FINAL_EQUIV_DIR)/base.log; \
-	  echo "equiv-final: release 1.0's netlist passed against the RTL"; exit 1; fi
-	@grep -q 'difference' $(FINAL_EQUIV_DIR)/base/equiv.log && ! grep -q 'No difference' $(FINAL_EQUIV_DIR)/base/equiv.log \
-	  || { cat $(FINAL_EQUIV_DIR)/base.log; echo "equiv-final: release 1.0's netlist failed without a difference"; exit 1; }
-	@echo "equiv-final: release 1.0's netlist differs from the RTL, as it must"
+	@if $(EQUIV_RUN) $(FINAL_NETLIST) $(SYN_DIR)/stages $(FINAL_EQUIV_DIR)/release_1_0 \
+	  $(addprefix $(RELEASE_1_0_RTL)/,$(RTL)) > $(FINAL_EQUIV_DIR)/release_1_0.log 2>&1; then \
+	  cat $(FINAL_EQUIV_DIR)/release_1_0.log; echo "equiv-final: the netlist passed against release 1.0's RTL"; exit 1; fi
+	@grep -q 'difference' $(FINAL_EQUIV_DIR)/release_1_0/equiv.log && ! grep -q 'No difference' $(FINAL_EQUIV_DIR)/release_1_0/equiv.log \
+	  || { cat $(FINAL_EQUIV_DIR)/release_1_0.log; echo "equiv-final: release 1.0's RTL failed without a difference"; exit 1; }
+	@echo "equiv-final: the netlist differs from release 1.0's RTL, as it must"
 
 .PHONY: equiv-final
 

@@ -214,8 +214,15 @@ foreach port {fe_a_clk fe_b_clk spi_sclk} {
   }
 }
 
-set tree_options [list -buf_list $::env(CTS_BUFFERS) -root_buf $::env(TRUNK_BUFFER) \
+set tree_options [list -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+  -sink_clustering_buffer $::env(CTS_SINK_BUFFER) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) {*}[clock_tree_limits]]
+# The tree builder sizes its cells by load from the whole library, whatever -buf_list says: the cells in
+# CTS_DONT_USE are barred while the trees are built, and free again for the repairs after.
+set barred [get_lib_cells -quiet $::env(CTS_DONT_USE)]
+if {[llength $barred] > 0} {
+  set_dont_use $barred
+}
 set built {}
 foreach depth [lsort -integer -decreasing [dict keys $nets_at]] {
   set nets {}
@@ -227,6 +234,9 @@ foreach depth [lsort -integer -decreasing [dict keys $nets_at]] {
   }
   puts "clock trees: [llength $nets] nets at depth $depth"
   clock_tree_synthesis -clk_nets $nets {*}$tree_options
+}
+if {[llength $barred] > 0} {
+  unset_dont_use $barred
 }
 estimate_parasitics -placement
 

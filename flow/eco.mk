@@ -1,7 +1,7 @@
 # metal-only ECO: CONTROL[2] forces both permits low
-# Release 1.1 stays as it is. The ECO's RTL and test changes are a patch that is applied to a copy of
+# Release 2.0 stays as it is. The ECO's RTL and test changes are a patch that is applied to a copy of
 # the project, whose own build folder takes the patched synthesis, the ECO layout made from release
-# 1.1's final database, its GDS and its sign-off run. The copy's make takes its final database as
+# 2.0's final database, its GDS and its sign-off run. The copy's make takes its final database as
 # the layout stages would make it, since the ECO stage below has written it.
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
@@ -49,14 +49,14 @@ $(ECO_PNR)/7_final.odb $(ECO_PNR)/7_final.def $(ECO_PNR)/7_final.v $(ECO_PNR)/7_
 # the ECO's GDS is made by the copy's own flow from the ECO DEF, which it must not remake; the
 # copy's content stamps decide whether the GDS is made again
 $(ECO_PNR)/7_final.gds: $(ECO_PNR)/7_final.def FORCE
-	$(MAKE) -C $(ECO_SRC) FINAL_FROM=flow -o build/pnr/7_final.def -o build/pnr/7_final.sha build/pnr/7_final.gds
+	$(MAKE) -C $(ECO_SRC) -o build/pnr/7_final.def -o build/pnr/7_final.sha build/pnr/7_final.gds
 
 # the ECO's GDS and netlists beside the main views, and its base-layer XOR result as a view whose
 # header names the last change to the ECO's sources and the ECO's run record
 ECO_VIEWS_DIR := $(VIEWS_DIR)/eco
 ECO_COMMIT = $(shell git -c core.abbrev=7 log -1 --format=%h -- $(LAYOUT_SOURCES) $(ECO_PATCH) \
   flow/eco_permit_force.tcl 2>/dev/null)
-ECO_RUN := 10-release-1.1
+ECO_RUN := 11-release-2.0
 
 $(ECO_VIEWS_DIR)/$(TOP).gds: $(ECO_PNR)/7_final.gds
 	@mkdir -p $(@D)
@@ -75,7 +75,7 @@ $(ECO_VIEWS_DIR)/$(TOP)_spares.csv: $(ECO_PNR)/7_final.def $(ECO_FROZEN)/7_final
   scripts/view_header.py
 	@mkdir -p $(VIEW_WORK) $(@D)
 	python3 scripts/spare_map.py --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --def $< --label permit_force \
-	  --earlier test_mode_exit=$(ECO_FROZEN)/7_final.def --out $(VIEW_WORK)/$(TOP)_eco_spares.csv
+	  --out $(VIEW_WORK)/$(TOP)_eco_spares.csv
 	python3 scripts/view_header.py --generator scripts/spare_map.py --commit '$(ECO_COMMIT)' --run '$(ECO_RUN)' \
 	  $(VIEW_WORK)/$(TOP)_eco_spares.csv $@
 
@@ -109,7 +109,7 @@ eco-signoff: views eco-layout eco-synth check-eco-xor check-eco-permits $(ECO_VI
 ECO_KEEP := $(foreach view,odb def v gds sha,-o build/pnr/7_final.$(view))
 
 eco-checks: eco-layout eco-nets
-	$(MAKE) -C $(ECO_SRC) FINAL_FROM=flow $(ECO_KEEP) -k checks
+	$(MAKE) -C $(ECO_SRC) $(ECO_KEEP) -k checks
 
 # nets whose wiring the ECO changed: those it reconnected, and neighbours that the router moved
 eco-nets: $(FINAL).def $(ECO_PNR)/7_final.def

@@ -47,12 +47,18 @@ PNR_SETTINGS := $(PNR_VERSION) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PLACE
 export TRUNK_LAYERS := Metal4-Metal5
 export TRUNK_BUFFER := sg13g2_buf_16
 export TRUNK_SPACING := 600
-export CTS_BUFFERS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# The tree is built of cells no larger than sg13g2_buf_8: with sg13g2_buf_16 free, the builder drove
+# four leaves in five with it, for 1.5 mW more over the power window at the same slack (see the run
+# record of release 2.0).
+export CTS_BUFFERS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export CTS_ROOT_BUFFER := sg13g2_buf_8
+export CTS_SINK_BUFFER := sg13g2_buf_4
+export CTS_DONT_USE := sg13g2_buf_16
 export CTS_CLUSTER_SIZE := 8
 export CTS_MAX_SLEW := 0.18
 export CTS_MAX_SKEW := 0.25
 export BRANCH_TOLERANCE := 0.3
-export SRAM_CLOCK_BUFFER := sg13g2_buf_8
+export SRAM_CLOCK_BUFFER := sg13g2_buf_4
 export SRAM_CLOCK_LEAD := 0.15
 export SETUP_SLACK_MARGIN := 0.0
 export HOLD_SLACK_MARGIN := 0.1
@@ -70,7 +76,7 @@ export DETAILED_ROUTE_TIME_LIMIT := 7200
 export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
-CTS_SETTINGS := $(PNR_SETTINGS) $(TRUNK_LAYERS) $(TRUNK_BUFFER) $(TRUNK_SPACING) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) \
+CTS_SETTINGS := $(PNR_SETTINGS) $(TRUNK_LAYERS) $(TRUNK_BUFFER) $(TRUNK_SPACING) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_SINK_BUFFER) $(CTS_DONT_USE) $(CTS_CLUSTER_SIZE) \
   $(CTS_MAX_SLEW) $(CTS_MAX_SKEW) $(BRANCH_TOLERANCE) $(SRAM_CLOCK_BUFFER) $(SRAM_CLOCK_LEAD) \
   $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN)
 ROUTE_SETTINGS := $(CTS_SETTINGS) $(ROUTING_LAYER_ADJUSTMENTS) $(ANTENNA_DIODE) $(ANTENNA_RATIO_MARGIN) \
@@ -141,20 +147,11 @@ $(GROUTE).odb $(GROUTE).def $(ROUTE).odb $(ROUTE).def &: $(ROUTE).sha
 
 FINISH_INPUTS := $(ROUTE).odb $(SDC_FUNC) $(SDC_SCAN) flow/setup.tcl flow/reports.tcl flow/finish.tcl $(PNR_HOOKS)
 
-# The final database of release 1.1 is release 1.0's with the metal-only ECO of the test-mode exit
-# (flow/base.mk). FINAL_FROM=flow makes it by the stages above, as the copy that rebuilds release 1.0
-# does.
-FINAL_FROM ?= eco
-
-ifeq ($(FINAL_FROM),flow)
 $(FINAL).sha: $(FINISH_INPUTS) FORCE
 	$(call content_stamp,$(FINISH_INPUTS),$(FINISH_SETTINGS))
 
 $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL)_lvs.v &: $(FINAL).sha
 	$(call pnr_stage,flow/finish.tcl,7_final,$(STAGE_CORNERS))
-else
-include flow/base.mk
-endif
 
 # GDS: the routed DEF with the cells' layouts, then the kit's seal ring, then density fill
 KLAYOUT_TECH := $(PLATFORM_DIR)/sg13g2.lyt
@@ -209,10 +206,9 @@ VIEW_INPUTS := $(FINAL).odb flow/views.tcl $(SDC_FUNC) $(SDC_SCAN) $(SDC_BIST)
 # files that the stage stamps hash) and the record of the run that made the layout. Neither moves
 # with other commits, so a view rebuilt from the same layout equals the committed one.
 LAYOUT_SOURCES := $(sort $(filter-out $(BUILD)/%,$(RTL) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk \
-  $(FLOORPLAN_INPUTS) $(PDN_INPUTS) $(PLACE_INPUTS) $(CTS_INPUTS) $(ROUTE_INPUTS) $(FINISH_INPUTS) $(GDS_INPUTS) \
-  $(BASE_SOURCES)))
+  $(FLOORPLAN_INPUTS) $(PDN_INPUTS) $(PLACE_INPUTS) $(CTS_INPUTS) $(ROUTE_INPUTS) $(FINISH_INPUTS) $(GDS_INPUTS)))
 LAYOUT_COMMIT = $(shell git -c core.abbrev=7 log -1 --format=%h -- $(LAYOUT_SOURCES) 2>/dev/null)
-LAYOUT_RUN := 10-release-1.1
+LAYOUT_RUN := 11-release-2.0
 view_header = python3 scripts/view_header.py --generator '$(1)' --commit '$(LAYOUT_COMMIT)' --run '$(LAYOUT_RUN)' $(2) $@
 
 $(VIEW_WORK)/model.sdc: $(SDC_FUNC)
@@ -258,7 +254,7 @@ $(VIEWS_DIR)/$(TOP)_lvs.v: $(FINAL)_lvs.v
 
 $(VIEWS_DIR)/$(TOP)_spares.csv: $(FINAL).def scripts/spare_map.py scripts/view_header.py
 	@mkdir -p $(VIEW_WORK) $(@D)
-	python3 scripts/spare_map.py --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --def $< --label test_mode_exit \
+	python3 scripts/spare_map.py --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --def $< \
 	  --out $(VIEW_WORK)/$(TOP)_spares.csv
 	$(call view_header,scripts/spare_map.py,$(VIEW_WORK)/$(TOP)_spares.csv)
 
@@ -278,14 +274,6 @@ $(VIEWS_DIR)/$(TOP)_bist.txt: $(FINAL).v scripts/check_bist.py scripts/check_bis
 VIEWS := $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) $(TOP).lef \
   $(foreach mode,func scan bist,$(TOP)_$(mode).sdc) $(TOP).gds $(TOP).v $(TOP)_lvs.v $(TOP)_spares.csv \
   $(TOP)_scan.txt $(TOP)_bist.txt
-
-# the base-layer XOR result against release 1.0's GDS
-ifneq ($(FINAL_FROM),flow)
-VIEWS += $(TOP)_xor.txt
-
-$(VIEWS_DIR)/$(TOP)_xor.txt: check-xor scripts/view_header.py
-	$(call view_header,scripts/xor_base.py,$(CHECKS_DIR)/xor.txt)
-endif
 
 views: $(addprefix $(VIEWS_DIR)/,$(VIEWS))
 
@@ -332,7 +320,7 @@ FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --lef $(TECH_LEF) $(SC_LEF)
   --min-layer $(MIN_ROUTING_LAYER) --max-layer $(MAX_ROUTING_LAYER)
 
 # the placement that the final database keeps
-FLOORPLAN_CHECK_DEF ?= $(PLACED_DEF)
+FLOORPLAN_CHECK_DEF := $(PLACED_DEF)
 
 check-floorplan: $(FLOORPLAN_CHECK_DEF)
 	@mkdir -p $(PNR_LOGS)

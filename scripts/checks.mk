@@ -63,7 +63,7 @@ TM2_CHECK = $${PYTHON_EXE:?PYTHON_EXE names no Python with the klayout module} s
 CLOCK_CHECK = python3 scripts/check_clock.py --runner "$(PNR_RUN)" --script scripts/check_clock.tcl \
   --corner slow "$(LIBS_SLOW)" --corner typical "$(LIBS_TYPICAL)" --corner fast "$(LIBS_FAST)" --rc $(SET_RC_TCL)
 
-.PHONY: check-xor check-eco-xor checks check-scan check-reset4 check-bist check-permits check-utilization check-decap check-spares \
+.PHONY: check-eco-xor checks check-scan check-reset4 check-bist check-permits check-utilization check-decap check-spares \
   check-tm2 check-clock check-selftest
 checks: check-scan check-reset4 check-bist check-permits check-utilization check-decap check-spares check-tm2 \
   check-clock
@@ -94,14 +94,10 @@ check-tm2: $(or $(FINAL_GDS),$(FINAL_DEF))
 
 XOR_CHECK = klayout -zz -rd threads=4 -r scripts/xor_base.py
 
-# base layers of each ECO's GDS against release 1.0's
-check-xor: $(BASE_PNR)/7_final.gds $(FINAL_GDS)
+# base layers of the ECO's GDS against the frozen database's
+check-eco-xor: $(FINAL_GDS) $(ECO_PNR)/7_final.gds
 	@mkdir -p $(CHECKS_DIR)
-	$(XOR_CHECK) -rd frozen=$(BASE_PNR)/7_final.gds -rd eco=$(FINAL_GDS) -rd report=$(CHECKS_DIR)/xor.txt
-
-check-eco-xor: $(BASE_PNR)/7_final.gds $(ECO_PNR)/7_final.gds
-	@mkdir -p $(CHECKS_DIR)
-	$(XOR_CHECK) -rd frozen=$(BASE_PNR)/7_final.gds -rd eco=$(ECO_PNR)/7_final.gds -rd report=$(CHECKS_DIR)/eco_xor.txt
+	$(XOR_CHECK) -rd frozen=$(FINAL_GDS) -rd eco=$(ECO_PNR)/7_final.gds -rd report=$(CHECKS_DIR)/eco_xor.txt
 
 check-eco-permits: $(ECO_PNR)/7_final.v $(ECO_PNR)/7_final.def
 	$(PERMIT_CHECK) --netlist $(ECO_PNR)/7_final.v --def $(ECO_PNR)/7_final.def
