@@ -20,7 +20,10 @@ module blm_async_fifo
   output logic [WIDTH-1:0] rd_data,
   output logic             overflow_seen,
   output logic             overflow_event,
-  output logic [31:0]      pop_count
+  output logic [31:0]      pop_count,
+
+  // scan
+  input  logic             test_enable
 );
 
   localparam int ADDR_W = $clog2(FIFO_DEPTH);
@@ -46,6 +49,15 @@ module blm_async_fifo
   logic             overflow_seen_q;
   logic [31:0]      pop_count_q;
 
+  // each clock gate is also open while the reset of its own registers is asserted
+  logic             wr_gate_open;
+  logic             rd_gate_open;
+  logic             count_gate_open;
+
+  assign wr_gate_open = test_enable | ~wr_rst_n;
+  assign rd_gate_open = test_enable | ~rd_rst_n;
+  assign count_gate_open = test_enable | ~count_rst_n;
+
   // write pointer and storage
   assign full = wr_gray_q == {~rd_gray_wr_clk[PTR_W-1:PTR_W-2], rd_gray_wr_clk[PTR_W-3:0]};
   assign write = wr_valid & ~full;
@@ -62,11 +74,26 @@ module blm_async_fifo
     end
   end
 
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-    if (!wr_rst_n) begin
-      storage_q <= '0;
-    end else if (write) begin
-      storage_q[wr_bin_q[ADDR_W-1:0]] <= wr_data;
+  // one clock gate per word, opened only by the write of that word
+  for (genvar index = 0; index < FIFO_DEPTH; index++) begin : g_word
+    logic word_write;
+    logic word_clk;
+
+    assign word_write = write & wr_bin_q[ADDR_W-1:0] == ADDR_W'(index);
+
+    blm_clock_gate u_gate (
+      .clk(wr_clk),
+      .enable(word_write),
+      .test_enable(wr_gate_open),
+      .gclk(word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge wr_rst_n) begin
+      if (!wr_rst_n) begin
+        storage_q[index] <= '0;
+      end else begin
+        storage_q[index] <= wr_data;
+      end
     end
   end
 
@@ -104,11 +131,20 @@ module blm_async_fifo
   assign rd_bin_next = rd_bin_q + 1'b1;
   assign rd_data = storage_q[rd_bin_q[ADDR_W-1:0]];
 
-  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+  logic             read_clk;
+
+  blm_clock_gate u_read_gate (
+    .clk(rd_clk),
+    .enable(pop),
+    .test_enable(rd_gate_open),
+    .gclk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       rd_bin_q <= '0;
       rd_gray_q <= '0;
-    end else if (pop) begin
+    end else begin
       rd_bin_q <= rd_bin_next;
       rd_gray_q <= rd_bin_next ^ (rd_bin_next >> 1);
     end
@@ -143,10 +179,22 @@ module blm_async_fifo
   assign overflow_event = overflow_seen & ~overflow_seen_q;
 
   // popped words in run, kept over a group reset
-  always_ff @(posedge rd_clk or negedge count_rst_n) begin
+  logic count_enable;
+  logic count_clk;
+
+  assign count_enable = pop & rd_count;
+
+  blm_clock_gate u_count_gate (
+    .clk(rd_clk),
+    .enable(count_enable),
+    .test_enable(count_gate_open),
+    .gclk(count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge count_rst_n) begin
     if (!count_rst_n) begin
       pop_count_q <= '0;
-    end else if (pop & rd_count) begin
+    end else begin
       pop_count_q <= pop_count_q + 1'b1;
     end
   end

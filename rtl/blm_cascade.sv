@@ -73,42 +73,97 @@ module blm_cascade
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic pop_load;
+  logic pop_gclk;
+  logic late_load;
+  logic late_gclk;
+  logic end_load;
+  logic end_gclk;
+  logic block_load;
+  logic block_gclk;
+
+  assign pop_load = clear | pop;
+  assign late_load = clear | pop_delay[3];
+  assign end_load = clear | pop_delay[4];
+  assign block_load = clear | block_end_pop;
+
+  blm_clock_gate u_pop_gate (
+    .clk(clk),
+    .enable(pop_load),
+    .test_enable(test_enable),
+    .gclk(pop_gclk)
+  );
+
+  blm_clock_gate u_late_gate (
+    .clk(clk),
+    .enable(late_load),
+    .test_enable(test_enable),
+    .gclk(late_gclk)
+  );
+
+  blm_clock_gate u_end_gate (
+    .clk(clk),
+    .enable(end_load),
+    .test_enable(test_enable),
+    .gclk(end_gclk)
+  );
+
+  blm_clock_gate u_block_gate (
+    .clk(clk),
+    .enable(block_load),
+    .test_enable(test_enable),
+    .gclk(block_gclk)
+  );
+
+  always_ff @(posedge pop_gclk or negedge rst_n) begin
     if (!rst_n) begin
       ends_q <= '0;
-      ends_late <= '0;
-      level_end <= '0;
     end else if (clear) begin
       ends_q <= '0;
+    end else begin
+      ends_q <= ends;
+    end
+  end
+
+  always_ff @(posedge late_gclk or negedge rst_n) begin
+    if (!rst_n) begin
       ends_late <= '0;
+    end else if (clear) begin
+      ends_late <= '0;
+    end else begin
+      ends_late <= ends_q;
+    end
+  end
+
+  always_ff @(posedge end_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      level_end <= '0;
+    end else if (clear) begin
       level_end <= '0;
     end else begin
-      if (pop) begin
-        ends_q <= ends;
-      end
-      if (pop_delay[3]) begin
-        ends_late <= ends_q;
-      end
-      if (pop_delay[4]) begin
-        level_end <= ends_late;
-      end
+      level_end <= ends_late;
     end
   end
 
   // block counts of level 1: the block end being written back, and the next
   // block end, for which the staging reads the oldest blocks
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pop_gclk or negedge rst_n) begin
     if (!rst_n) begin
       target_block <= '0;
-      end_block <= '0;
     end else if (clear) begin
       target_block <= '0;
-      end_block <= '0;
-    end else if (pop) begin
+    end else begin
       target_block <= slot[SLOT_W-1:8] + (ends[0] ? BLOCK_W'(2) : BLOCK_W'(1));
-      if (ends[0]) begin
-        end_block <= slot[SLOT_W-1:8] + BLOCK_W'(1);
-      end
+    end
+  end
+
+  always_ff @(posedge block_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_block <= '0;
+    end else if (clear) begin
+      end_block <= '0;
+    end else begin
+      end_block <= slot[SLOT_W-1:8] + BLOCK_W'(1);
     end
   end
 
@@ -125,23 +180,42 @@ module blm_cascade
   logic              stage_abort;
   logic              writeback_flight;
 
+  logic more_load;
+  logic more_gclk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       writeback_pending <= 1'b0;
       writeback_ready <= 1'b0;
-      writeback_more <= '0;
     end else if (clear) begin
       writeback_pending <= 1'b0;
       writeback_ready <= 1'b0;
-      writeback_more <= '0;
     end else if (block_end_pop) begin
       writeback_pending <= 1'b1;
     end else if (pop_delay[7] && level_end[0]) begin
       writeback_ready <= 1'b1;
-      writeback_more <= {1'b0, level_end[LEVELS-1:1]};
     end else if (writeback_start) begin
       writeback_pending <= 1'b0;
       writeback_ready <= 1'b0;
+    end
+  end
+
+  assign more_load = clear | (~block_end_pop & pop_delay[7] & level_end[0]);
+
+  blm_clock_gate u_more_gate (
+    .clk(clk),
+    .enable(more_load),
+    .test_enable(test_enable),
+    .gclk(more_gclk)
+  );
+
+  always_ff @(posedge more_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      writeback_more <= '0;
+    end else if (clear) begin
+      writeback_more <= '0;
+    end else begin
+      writeback_more <= {1'b0, level_end[LEVELS-1:1]};
     end
   end
 
@@ -163,6 +237,8 @@ module blm_cascade
   logic [1:0] issue_channel;
   logic       last_level;
   pass_t      slot_pass;
+  logic       engine_load;
+  logic       engine_gclk;
 
   assign slot_start = phase == 2'd2;
   assign issue_channel = phase == 2'd2 ? 2'd0 : phase == 2'd0 ? 2'd1 : 2'd2;
@@ -177,7 +253,16 @@ module blm_cascade
   assign issue = slot_start ? slot_go : slot_on_q & ~stage_abort & ~clear;
   assign last_level = level_q == 4'(LEVELS - 1) || (pass_q == WRITEBACK && !writeback_more[level_q]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign engine_load = clear | stage_abort | slot_start | (issue & issue_channel == 2'd2);
+
+  blm_clock_gate u_engine_gate (
+    .clk(clk),
+    .enable(engine_load),
+    .test_enable(test_enable),
+    .gclk(engine_gclk)
+  );
+
+  always_ff @(posedge engine_gclk or negedge rst_n) begin
     if (!rst_n) begin
       pass_q <= IDLE;
       level_q <= '0;
@@ -315,9 +400,10 @@ module blm_cascade
   logic [2:0][31:0] carry_q;
   logic [31:0]      carry;
   logic [31:0]      carry_2;
+  logic [1:0]       channel_2;
 
   assign carry = item.level >= 4'd2 ? carry_q[item.channel] >> 2 : carry_q[item.channel];
-  assign carry_2 = item_2.level >= 4'd2 ? carry_q[item_2.channel] >> 2 : carry_q[item_2.channel];
+  assign carry_2 = item_2.level >= 4'd2 ? carry_q[channel_2] >> 2 : carry_q[channel_2];
 
   assign hist_access = issue ? 3'(1) << item.channel : 3'd0;
   assign hist_write = item.writeback;
@@ -335,17 +421,30 @@ module blm_cascade
   logic [31:0] limit;
   logic [31:0] operand;
   logic [31:0] word;
+  logic        word_load;
+  logic        word_gclk;
 
-  assign limit = threshold[item_2.channel][item_2.level + 4'd3];
-  assign operand = item_2.writeback ? carry_2 : ~hist_data[item_2.channel];
+  // idle items still step through the channels with the phase, so the
+  // operand selects are parked on channel 0 while their results are not loaded
+  assign channel_2 = item_2.channel & {2{item_2.valid}};
+  assign limit = threshold[channel_2][item_2.level + 4'd3];
+  assign operand = item_2.writeback ? carry_2 : ~hist_data[channel_2];
   assign word = casc_data + operand + {31'b0, ~item_2.writeback};
+  assign word_load = item_2.valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  blm_clock_gate u_word_gate (
+    .clk(clk),
+    .enable(word_load),
+    .test_enable(test_enable),
+    .gclk(word_gclk)
+  );
+
+  always_ff @(posedge word_gclk or negedge rst_n) begin
     if (!rst_n) begin
       word_q <= '0;
       reached_q <= 1'b0;
       limit_q <= '0;
-    end else if (item_2.valid) begin
+    end else begin
       word_q <= word;
       reached_q <= casc_data >= limit;
       limit_q <= limit;
@@ -406,23 +505,36 @@ module blm_cascade
   logic [WIDE_W-1:0]      reach_base;
   logic [WIDE_W-1:0]      reach;
   logic [31:0]            limit_4;
+  logic [1:0]             channel_3;
+  logic                   limit_load;
+  logic                   limit_gclk;
+
+  assign channel_3 = item_3.channel & {2{item_3.valid}};
 
   always_comb begin
     if (item_3.level == 4'd0) begin
       reach_base = '0;
     end else if (item_3.level == 4'd1) begin
-      reach_base = reach_q[item_3.channel];
+      reach_base = reach_q[channel_3];
     end else begin
-      reach_base = reach_q[item_3.channel] >> 2;
+      reach_base = reach_q[channel_3] >> 2;
     end
   end
 
   assign reach = reach_base + (WIDE_W'(word_q) << FRACTION);
+  assign limit_load = item_3.valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  blm_clock_gate u_limit_gate (
+    .clk(clk),
+    .enable(limit_load),
+    .test_enable(test_enable),
+    .gclk(limit_gclk)
+  );
+
+  always_ff @(posedge limit_gclk or negedge rst_n) begin
     if (!rst_n) begin
       limit_4 <= '0;
-    end else if (item_3.valid) begin
+    end else begin
       limit_4 <= limit_q;
     end
   end
@@ -457,8 +569,10 @@ module blm_cascade
   // t + 4: bound clamped to 0 (always reached) .. 2^28 (never reached)
   logic signed [WIDE_W:0]          difference;
   logic [LEVELS-1:0][STAGED_W-1:0] bound;
+  logic [1:0]                      channel_4;
 
-  assign difference = $signed({1'b0, WIDE_W'(limit_4) << FRACTION}) - $signed({1'b0, reach_q[item_4.channel]});
+  assign channel_4 = item_4.channel & {2{item_4.valid}};
+  assign difference = $signed({1'b0, WIDE_W'(limit_4) << FRACTION}) - $signed({1'b0, reach_q[channel_4]});
 
   for (genvar level = 0; level < LEVELS; level++) begin : g_bound
     localparam int LOW = level < 2 ? FRACTION : FRACTION - 2 * (level - 1);

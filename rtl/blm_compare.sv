@@ -5,6 +5,7 @@ module blm_compare
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                test_enable,
   input  logic                                clear,
 
   // window values, updated in stage 4
@@ -50,15 +51,23 @@ module blm_compare
   logic [LEVELS-1:0]                  reached;
   logic [2:0][LEVELS-1:0]             flag_q;
   logic [WINDOWS-1:0]                 over;
+  logic                               level_any;
+  logic [1:0]                         level_channel;
+  logic [LONG_W-1:0]                  level_sum;
 
-  assign bound = level_bound[channel];
+  // a level's comparison is used only while its block end is in stage 5, so
+  // between block ends its operands are held still
+  assign level_any = |level_end;
+  assign level_channel = channel & {2{level_any}};
+  assign level_sum = long_sum[channel] & {LONG_W{level_any}};
+  assign bound = level_bound[level_channel];
 
   always_comb begin
     over[0] = 32'(one_slot[channel]) >= threshold[channel][0];
     over[1] = 32'(short_sum[channel]) >= threshold[channel][1];
     over[2] = 32'(long_sum[channel]) >= threshold[channel][2];
     for (int level = 0; level < LEVELS; level++) begin
-      reached[level] = STAGED_W'(long_sum[channel]) >= bound[level];
+      reached[level] = STAGED_W'(level_sum) >= bound[level];
       over[level + 3] = level_end[level] ? reached[level] : flag_q[channel][level];
     end
   end
@@ -78,7 +87,19 @@ module blm_compare
   // held over-threshold state of the cascaded windows, set at every block end
   // of the level and by the re-comparison after a threshold change; it starts
   // over threshold until the first re-comparison after a clear pass
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic flag_load;
+  logic flag_gclk;
+
+  assign flag_load = clear | flag_write | (compare_valid & level_any);
+
+  blm_clock_gate u_flag_gate (
+    .clk(clk),
+    .enable(flag_load),
+    .test_enable(test_enable),
+    .gclk(flag_gclk)
+  );
+
+  always_ff @(posedge flag_gclk or negedge rst_n) begin
     if (!rst_n) begin
       flag_q <= '1;
     end else if (clear) begin

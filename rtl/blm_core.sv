@@ -284,7 +284,8 @@ module blm_core
     .rd_data(fifo_a_data),
     .overflow_seen(fifo_a_overflow_seen),
     .overflow_event(fifo_a_overflow),
-    .pop_count(pop_count_a)
+    .pop_count(pop_count_a),
+    .test_enable(test_enable)
   );
 
   // front-end group B
@@ -312,13 +313,15 @@ module blm_core
     .rd_data(fifo_b_data),
     .overflow_seen(fifo_b_overflow_seen),
     .overflow_event(fifo_b_overflow),
-    .pop_count(pop_count_b)
+    .pop_count(pop_count_b),
+    .test_enable(test_enable)
   );
 
   // slot cadence, alignment and clear pass
   blm_slot_timer u_slot_timer (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(gate_open),
     .fifo_a_empty(fifo_a_empty),
     .fifo_a_frame(fifo_a_data[WORD_W]),
     .fifo_a_overflow(fifo_a_overflow),

@@ -235,6 +235,7 @@ module blm_lane
   ) u_compare (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .clear(clear),
     .charge_valid(charge_valid),
     .charge_channel(charge_channel),
@@ -363,15 +364,26 @@ module blm_lane
   end
 
   logic [31:0] rdata_q;
+  logic        rdata_load;
+  logic        rdata_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign rdata_load = (request & request_now) | answer_2 | (clear & access_pending);
+
+  blm_clock_gate u_rdata_gate (
+    .clk(clk),
+    .enable(rdata_load),
+    .test_enable(test_enable),
+    .gclk(rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge rst_n) begin
     if (!rst_n) begin
       rdata_q <= '0;
     end else if (request && request_now) begin
       rdata_q <= request_value;
     end else if (answer_2) begin
       rdata_q <= answer_value;
-    end else if (clear && access_pending) begin
+    end else begin
       rdata_q <= '0;
     end
   end
@@ -430,19 +442,37 @@ module blm_lane
   end
 
   for (genvar channel = 0; channel < 3; channel++) begin : g_spare
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic spare_clk;
+
+    blm_clock_gate u_gate (
+      .clk(clk),
+      .enable(spare_read[channel]),
+      .test_enable(test_enable),
+      .gclk(spare_clk)
+    );
+
+    always_ff @(posedge spare_clk or negedge rst_n) begin
       if (!rst_n) begin
         spare_q[channel] <= '0;
-      end else if (spare_read[channel]) begin
+      end else begin
         spare_q[channel] <= hist_dout[channel];
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic casc_clk;
+
+  blm_clock_gate u_casc_gate (
+    .clk(clk),
+    .enable(casc_read),
+    .test_enable(test_enable),
+    .gclk(casc_clk)
+  );
+
+  always_ff @(posedge casc_clk or negedge rst_n) begin
     if (!rst_n) begin
       casc_q <= '0;
-    end else if (casc_read) begin
+    end else begin
       casc_q <= casc_b_dout;
     end
   end

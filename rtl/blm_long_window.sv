@@ -62,6 +62,7 @@ module blm_long_window
   for (genvar channel = 0; channel < 3; channel++) begin : g_channel
     logic                update;
     logic                gclk;
+    logic                oldest_gclk;
     logic [CHARGE_W-1:0] oldest_q;
     logic [LONG_W-1:0]   sum_q;
 
@@ -75,10 +76,17 @@ module blm_long_window
       assign line_addr[channel] = read[channel] ? slot_q : write_addr_q;
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    blm_clock_gate u_oldest_gate (
+      .clk(clk),
+      .enable(capture[channel]),
+      .test_enable(test_enable),
+      .gclk(oldest_gclk)
+    );
+
+    always_ff @(posedge oldest_gclk or negedge rst_n) begin
       if (!rst_n) begin
         oldest_q <= '0;
-      end else if (capture[channel]) begin
+      end else begin
         oldest_q <= line_data[channel];
       end
     end

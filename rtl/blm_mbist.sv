@@ -83,8 +83,21 @@ module blm_mbist (
   assign march_last = element_last && element == 3'd5;
   assign settled = state == SETTLE && wait_count == 6'(SETTLE_CYCLES - 1);
 
+  // sequence and command registers run only from start until the return to idle
+  logic        sequence_enable;
+  logic        sequence_clk;
+
+  assign sequence_enable = state != IDLE || start;
+
+  blm_clock_gate u_sequence_gate (
+    .clk(clk),
+    .enable(sequence_enable),
+    .test_enable(test_enable),
+    .gclk(sequence_clk)
+  );
+
   // sequence
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       wait_count <= '0;
@@ -167,7 +180,7 @@ module blm_mbist (
   assign march = state == MARCH;
   assign operation_read = element == 3'd5 || (!single && !second);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       command_enable <= 1'b0;
       command_write <= 1'b0;
@@ -180,6 +193,19 @@ module blm_mbist (
       command_read <= march && operation_read;
       command_address <= address;
       command_value <= operation_read ? background : (element == 3'd0 ? 1'b0 : !background);
+    end
+  end
+
+  // in idle the command registers already hold what they would load
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
+      assert (sequence_enable
+          || (command_enable == (state == OPEN || state == MARCH || state == CLOSE)
+          && command_write == (march && !operation_read)
+          && command_read == (march && operation_read)
+          && command_address == address
+          && command_value == (operation_read ? background : (element == 3'd0 ? 1'b0 : !background))));
     end
   end
 

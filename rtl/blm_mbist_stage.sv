@@ -43,14 +43,37 @@ module blm_mbist_stage #(
       bist_en <= 1'b0;
       bist_write <= 1'b0;
       bist_read <= 1'b0;
-      bist_addr <= '0;
       value_q <= 1'b0;
     end else begin
       bist_en <= enable;
       bist_write <= write && in_range;
       bist_read <= read && in_range;
-      bist_addr <= address[ADDRESS_W-1:0];
       value_q <= value;
+    end
+  end
+
+  // address, clocked only while commands are enabled
+  logic address_clk;
+
+  blm_clock_gate u_address_gate (
+    .clk(clk),
+    .enable(enable),
+    .test_enable(test_enable),
+    .gclk(address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_addr <= '0;
+    end else begin
+      bist_addr <= address[ADDRESS_W-1:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
+      assert (enable || bist_addr == address[ADDRESS_W-1:0]);
     end
   end
 

@@ -28,12 +28,20 @@ module blm_range_merge
   logic [3:1]        pop_delay;
   logic              select_valid;
   logic              product_valid;
+  logic              word_gclk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  blm_clock_gate u_word_gate (
+    .clk(clk),
+    .enable(pop),
+    .test_enable(test_enable),
+    .gclk(word_gclk)
+  );
+
+  always_ff @(posedge word_gclk or negedge rst_n) begin
     if (!rst_n) begin
       word_q <= '0;
       first_q <= 1'b0;
-    end else if (pop) begin
+    end else begin
       word_q <= word;
       first_q <= first;
     end
@@ -89,13 +97,28 @@ module blm_range_merge
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      residue_q <= '0;
-    end else if (clear) begin
-      residue_q <= '0;
-    end else if (|pop_delay) begin
-      residue_q[channel] <= residue;
+  // previous residues, one gate per channel
+  for (genvar index = 0; index < 3; index++) begin : g_residue
+    logic load;
+    logic gclk;
+
+    assign load = clear | ((|pop_delay) & channel == 2'(index));
+
+    blm_clock_gate u_gate (
+      .clk(clk),
+      .enable(load),
+      .test_enable(test_enable),
+      .gclk(gclk)
+    );
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        residue_q[index] <= '0;
+      end else if (clear) begin
+        residue_q[index] <= '0;
+      end else begin
+        residue_q[index] <= residue;
+      end
     end
   end
 

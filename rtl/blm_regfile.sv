@@ -472,27 +472,72 @@ module blm_regfile
   // an event in the cycle of a clearing write wins, so that no event is lost
   assign status_clear = write_status ? command_data[STATUS_W-1:0] : '0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // status and trip bits are clocked only by a write or by an event that sets a new bit
+  logic                     status_enable;
+  logic                     status_clk;
+
+  assign status_enable = write_status || (|(status_event & ~status));
+
+  blm_clock_gate u_status_gate (
+    .clk(clk),
+    .enable(status_enable),
+    .test_enable(test_enable),
+    .gclk(status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       status <= '0;
-      irq <= 1'b0;
     end else begin
       status <= (status & ~status_clear) | status_event;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq <= 1'b0;
+    end else begin
       irq <= |(status & irq_enable);
     end
   end
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_trip
+    logic        trip_write;
     logic [11:0] trip_clear;
+    logic        trip_enable;
+    logic        trip_clk;
 
-    assign trip_clear = execute_write && select_trip && channel == 3'(c) ? command_data[11:0] : '0;
+    assign trip_write = execute_write && select_trip && channel == 3'(c);
+    assign trip_clear = trip_write ? command_data[11:0] : '0;
+    assign trip_enable = trip_write || (|(trip_event[c] & ~trip[c]));
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    blm_clock_gate u_gate (
+      .clk(clk),
+      .enable(trip_enable),
+      .test_enable(test_enable),
+      .gclk(trip_clk)
+    );
+
+    always_ff @(posedge trip_clk or negedge rst_n) begin
       if (!rst_n) begin
         trip[c] <= '0;
       end else begin
         trip[c] <= (trip[c] & ~trip_clear) | trip_event[c];
       end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+      end else begin
+        assert (trip_enable || ((trip[c] & ~trip_clear) | trip_event[c]) == trip[c]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
+      assert (status_enable || ((status & ~status_clear) | status_event) == status);
     end
   end
 
@@ -511,17 +556,30 @@ module blm_regfile
   logic [15:0]              cycle_high;
   logic                     cycle_carry;
 
+  logic                     cycle_high_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cycle_low <= '0;
-      cycle_high <= '0;
       cycle_carry <= 1'b0;
     end else begin
       cycle_low <= cycle_low + 16'd1;
       cycle_carry <= cycle_low == 16'hFFFE;
-      if (cycle_carry) begin
-        cycle_high <= cycle_high + 16'd1;
-      end
+    end
+  end
+
+  blm_clock_gate u_cycle_high_gate (
+    .clk(clk),
+    .enable(cycle_carry),
+    .test_enable(test_enable),
+    .gclk(cycle_high_clk)
+  );
+
+  always_ff @(posedge cycle_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_high <= '0;
+    end else begin
+      cycle_high <= cycle_high + 16'd1;
     end
   end
 

@@ -3,6 +3,7 @@ module blm_slot_timer
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_enable,
 
   // front-end FIFOs, read side
   input  logic                fifo_a_empty,
@@ -240,37 +241,56 @@ module blm_slot_timer
   // turn position and slot counter
   assign turn_start = turn_position_q == '0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic turn_enable;
+  logic turn_clk;
+  logic slot_enable;
+  logic slot_clk;
+
+  assign turn_enable = start_run | pop_run;
+
+  blm_clock_gate u_turn_gate (
+    .clk(clk),
+    .enable(turn_enable),
+    .test_enable(test_enable),
+    .gclk(turn_clk)
+  );
+
+  always_ff @(posedge turn_clk or negedge rst_n) begin
     if (!rst_n) begin
       turn_position_q <= '0;
     end else if (start_run) begin
       turn_position_q <= '0;
-    end else if (pop_run) begin
-      if (turn_position_q >= turn_length - 1'b1) begin
-        turn_position_q <= '0;
-      end else begin
-        turn_position_q <= turn_position_q + 1'b1;
-      end
+    end else if (turn_position_q >= turn_length - 1'b1) begin
+      turn_position_q <= '0;
+    end else begin
+      turn_position_q <= turn_position_q + 1'b1;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign slot_enable = slot_load | pop_run;
+
+  blm_clock_gate u_slot_gate (
+    .clk(clk),
+    .enable(slot_enable),
+    .test_enable(test_enable),
+    .gclk(slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_q <= '0;
     end else if (slot_load) begin
       slot_q <= slot_load_value;
-    end else if (pop_run) begin
+    end else begin
       slot_q <= slot_q + 1'b1;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge turn_clk or negedge rst_n) begin
     if (!rst_n) begin
       first_q <= 1'b0;
-    end else if (start_run) begin
-      first_q <= 1'b1;
-    end else if (pop_run) begin
-      first_q <= 1'b0;
+    end else begin
+      first_q <= start_run;
     end
   end
 
@@ -320,7 +340,19 @@ module blm_slot_timer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic clear_enable;
+  logic clear_clk;
+
+  assign clear_enable = clear_abort | clear_start | clear_q;
+
+  blm_clock_gate u_clear_gate (
+    .clk(clk),
+    .enable(clear_enable),
+    .test_enable(test_enable),
+    .gclk(clear_clk)
+  );
+
+  always_ff @(posedge clear_clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_q <= 1'b0;
       clear_addr_q <= '0;
@@ -333,7 +365,7 @@ module blm_slot_timer
     end else if (clear_end) begin
       clear_q <= 1'b0;
       clear_addr_q <= '0;
-    end else if (clear_q) begin
+    end else begin
       clear_addr_q <= clear_addr_q + 9'd1;
     end
   end

@@ -39,9 +39,20 @@ module blm_threshold
   logic [2:0] reload_pair;
   logic       reload_last;
 
-  assign reload_last = reload_channel == 2'd2 && reload_pair == 3'(PAIRS - 1);
+  logic       reload_enable;
+  logic       reload_gclk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign reload_last = reload_channel == 2'd2 && reload_pair == 3'(PAIRS - 1);
+  assign reload_enable = energy_load | reload_q;
+
+  blm_clock_gate u_reload_gate (
+    .clk(clk),
+    .enable(reload_enable),
+    .test_enable(test_enable),
+    .gclk(reload_gclk)
+  );
+
+  always_ff @(posedge reload_gclk or negedge rst_n) begin
     if (!rst_n) begin
       reload_q <= 1'b0;
       cache_energy <= '0;
@@ -52,7 +63,7 @@ module blm_threshold
       cache_energy <= energy;
       reload_channel <= '0;
       reload_pair <= '0;
-    end else if (reload_q) begin
+    end else begin
       if (reload_last) begin
         reload_q <= 1'b0;
       end
@@ -122,39 +133,69 @@ module blm_threshold
   logic        data_valid;
   logic        write_done;
   logic [63:0] data_q;
+  logic        word_enable;
+  logic        word_gclk;
+  logic        data_load;
+  logic        data_gclk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_valid <= 1'b0;
-      fill_channel <= '0;
-      fill_pair <= '0;
-      fill_last <= 1'b0;
       load_valid <= 1'b0;
-      load_channel <= '0;
-      load_pair <= '0;
-      load_last <= 1'b0;
       read_valid <= 1'b0;
       data_valid <= 1'b0;
       write_done <= 1'b0;
     end else begin
       fill_valid <= reload_q & ~energy_load;
-      fill_channel <= reload_channel;
-      fill_pair <= reload_pair;
-      fill_last <= reload_last;
       load_valid <= fill_valid;
-      load_channel <= fill_channel;
-      load_pair <= fill_pair;
-      load_last <= fill_last & ~reload_q;
       read_valid <= access_issue & ~thr_write;
       data_valid <= read_valid;
       write_done <= access_issue & thr_write;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the word position trails the reload counters by one and two cycles, so it
+  // can only move while the reload or its last two words are in flight
+  assign word_enable = reload_q | fill_valid | load_valid;
+
+  blm_clock_gate u_word_gate (
+    .clk(clk),
+    .enable(word_enable),
+    .test_enable(test_enable),
+    .gclk(word_gclk)
+  );
+
+  always_ff @(posedge word_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_channel <= '0;
+      fill_pair <= '0;
+      fill_last <= 1'b0;
+      load_channel <= '0;
+      load_pair <= '0;
+      load_last <= 1'b0;
+    end else begin
+      fill_channel <= reload_channel;
+      fill_pair <= reload_pair;
+      fill_last <= reload_last;
+      load_channel <= fill_channel;
+      load_pair <= fill_pair;
+      load_last <= fill_last & ~reload_q;
+    end
+  end
+
+  assign data_load = fill_valid | read_valid;
+
+  blm_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(data_load),
+    .test_enable(test_enable),
+    .gclk(data_gclk)
+  );
+
+  always_ff @(posedge data_gclk or negedge rst_n) begin
     if (!rst_n) begin
       data_q <= '0;
-    end else if (fill_valid | read_valid) begin
+    end else begin
       data_q <= thr_dout;
     end
   end
@@ -203,6 +244,14 @@ module blm_threshold
     end else begin
       reload_finished <= load_valid & load_last;
       threshold_changed <= (load_valid & load_last) | cache_write;
+    end
+  end
+
+  // gate checks
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
+      assert (word_enable || {fill_channel, fill_pair, fill_last, load_channel, load_pair, load_last} == {reload_channel, reload_pair, reload_last, fill_channel, fill_pair, fill_last & ~reload_q});
     end
   end
 
