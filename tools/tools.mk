@@ -47,3 +47,7 @@ tool-versions:
 # equivalence of a patched copy of the RTL with the RTL, unit by unit, from a reset
 MUTANT_EQUIV_SCRIPT := tools/mutant_equiv.sh
 MUTANT_EQUIV_RUN = $(MUTANT_EQUIV_SCRIPT)
+
+# equivalence of a unit of the RTL with a release's, clock gates taken as enables and test_enable low
+GATE_EQUIV_SCRIPT := tools/gate_equiv.sh
+GATE_EQUIV_RUN = $(GATE_EQUIV_SCRIPT)
