@@ -44,8 +44,10 @@ foreach {group count} {hist 6 thr 2 casc 2} {
 # The core is sized so that the final cells plus the macros fill the specification's utilization. The
 # final cell area is the netlist's standard cells with every flop grown to its scan twin, and growth
 # for the clock, reset and scan enable trees, hold buffers, repair and spares. At RTL freeze the outline
-# was fixed from the freeze run, whose final database reads 52.05 %; the estimate is still printed, and
-# a netlist that no longer fits stops the stage.
+# was fixed from the freeze run, whose final database read 52.05 % on a core of 1986.72 x 1988.28 um.
+# Release 2.0's clock gates and smaller clock tree took the final cells from 1.085 to 1.026 mm2, 50.55 %
+# of that core, so the core shrank in both directions by the same share to hold 52 %. The estimate is
+# still printed, and a netlist that no longer fits stops the stage.
 set scan_twins {
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
@@ -72,8 +74,8 @@ set final_cell_area [expr {($cell_area + $scan_area) * (1 + $growth)}]
 
 set site_width 0.48
 set row_height 3.78
-set core_width 1986.72
-set core_height 1988.28
+set core_width 1958.88
+set core_height 1961.82
 set estimate [expr {($final_cell_area + $macro_area) / ($core_width * $core_height)}]
 if {abs($estimate - $target_utilization) > 0.01} {
   error [format "the netlist fills %.1f %% of the frozen core, not %.0f %% within one point" \

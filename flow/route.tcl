@@ -24,9 +24,11 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/6_1_congestion.rpt -ver
 estimate_parasitics -global_routing
 report_scenes 6_1_grt_before_repair
 
-# Repairs on the global routes: setup at the slow corner, hold at the fast one, both modes. The routes
-# of the nets they touch are made again at the end.
+# Repairs on the global routes: loads with a margin, since sign-off extracts at the maximum RC and
+# read the memory outputs up to 23 % above the flow's estimate; then setup at the slow corner, hold at
+# the fast one, both modes. The routes of the nets they touch are made again at the end.
 global_route -start_incremental
+repair_design -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement

@@ -250,3 +250,13 @@ to_ns = "power_to_ns"
 # left out as the release bars leave them out for a block of over 10,000 cells
 [decks]
 extra_rules = false
+
+# outline
+# Release 2.0's clock gates and smaller clock tree took the final cells to 50.55 % of release 1.1's
+# core, so the core shrank to 1958.88 x 1961.82 um to hold the specification's 52 %, in a die of
+# 2722 um square, every pad on its edge in its order. The goal is that die; the specification's
+# ceiling (2749 um square) stays in the limits.
+
+[[goal]]
+figure = "die_area_um2"
+max = 7409284.0
