@@ -16,6 +16,11 @@ set via_pitch [expr {round(1.96 * $dbu)}]
 set via_margin [expr {round(0.95 * $dbu)}]
 # half a cut and the cut spacing beyond the enclosure of a standing via
 set via_keep_out [expr {round((0.45 + 1.06 - 0.5) * $dbu)}]
+# Top metal wider than 30 um needs slits (the kit's Slt.c), so a strap is cut into fingers of at most
+# 30 um that join at the ring and at the pad's pin. They keep the clearance apart, which is also the
+# spacing of wide top metal.
+set finger_limit [expr {30 * $dbu}]
+set grid [expr {round(0.005 * $dbu)}]
 
 # pin shapes of a pad on one layer, in die coordinates
 proc pad_pin_boxes {pad pin layer} {
@@ -217,6 +222,30 @@ foreach pad [$block getInsts] {
   }
   lassign $widest low high
 
+  # the fingers that carry the most metal, in the middle of the span
+  set count 0
+  set metal 0
+  for {set fingers 1} {($fingers - 1) * ($finger_limit + $clearance) < $high - $low} {incr fingers} {
+    set width [expr {min($fingers * $finger_limit, $high - $low - ($fingers - 1) * $clearance)}]
+    if {$width > $metal} {
+      lassign [list $fingers $width] count metal
+    }
+  }
+  set finger [expr {$metal / $count / $grid * $grid}]
+  set span [expr {$count * $finger + ($count - 1) * $clearance}]
+  set low [expr {($low + $high - $span) / 2 / $grid * $grid}]
+  set high [expr {$low + $span}]
+  set straps {}
+  for {set index 0} {$index < $count} {incr index} {
+    set finger_low [expr {$low + $index * ($finger + $clearance)}]
+    set finger_high [expr {$finger_low + $finger}]
+    if {$vertical} {
+      lappend straps [list $finger_low $along_low $finger_high $along_high]
+    } else {
+      lappend straps [list $along_low $finger_low $along_high $finger_high]
+    }
+  }
+
   # A wire of the same net that runs beside the strap closer than the clearance is joined to it by a
   # patch over their common length, so that no notch narrower than the layer's spacing is left.
   set patches {}
@@ -238,14 +267,10 @@ foreach pad [$block getInsts] {
       lappend patches [list $high $wire_low $common_low $common_high]
     }
   }
-  if {$vertical} {
-    set strap [list $low $along_low $high $along_high]
-  } else {
-    set strap [list $along_low $low $along_high $high]
-  }
-
   set swire [odb::dbSWire_create $net ROUTED]
-  odb::dbSBox_create $swire $strap_layer {*}$strap STRIPE
+  foreach strap $straps {
+    odb::dbSBox_create $swire $strap_layer {*}$strap STRIPE
+  }
   foreach patch $patches {
     lassign $patch patch_low patch_high patch_along_low patch_along_high
     if {$vertical} {
@@ -254,18 +279,24 @@ foreach pad [$block getInsts] {
       odb::dbSBox_create $swire $strap_layer $patch_along_low $patch_low $patch_along_high $patch_high STRIPE
     }
   }
-  if {$strap_layer ne $ring_layer} {
-    add_vias $swire $top_via $strap $ring $via_pitch $via_margin $via_keep_out
+  foreach strap $straps {
+    if {$strap_layer ne $ring_layer} {
+      add_vias $swire $top_via $strap $ring $via_pitch $via_margin $via_keep_out
+    }
+    if {$strap_layer ne $target_layer} {
+      add_vias $swire $top_via $strap $target $via_pitch $via_margin $via_keep_out
+    }
   }
-  if {$strap_layer ne $target_layer} {
-    add_vias $swire $top_via $strap $target $via_pitch $via_margin $via_keep_out
+  # the middle of the fingers over the pad's pin, where the supply enters the grid
+  if {$vertical} {
+    lassign [list $low $along_low $high $along_high] sx0 sy0 sx1 sy1
+  } else {
+    lassign [list $along_low $low $along_high $high] sx0 sy0 sx1 sy1
   }
-  # the middle of the strap over the pad's pin, where the supply enters the grid
-  lassign $strap sx0 sy0 sx1 sy1
   set feed_x [expr {(max($sx0, $tx0) + min($sx1, $tx1)) / 2.0 / $dbu}]
   set feed_y [expr {(max($sy0, $ty0) + min($sy1, $ty1)) / 2.0 / $dbu}]
-  puts [format "ring feed: %s %s on %s, %.1f um wide, enters at (%.1f, %.1f) um" [$pad getName] \
-    [$net getName] [$strap_layer getName] [expr {($high - $low) / double($dbu)}] $feed_x $feed_y]
+  puts [format "ring feed: %s %s on %s, %d x %.2f um wide, enters at (%.1f, %.1f) um" [$pad getName] \
+    [$net getName] [$strap_layer getName] $count [expr {$finger / double($dbu)}] $feed_x $feed_y]
   incr feeds
 }
 if {$feeds != 10} {
