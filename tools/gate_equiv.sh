@@ -87,9 +87,20 @@ for port in test_enable scan_en; do
     ' in/net_release.v || fail "$port not tied"
     echo "gate-equiv: $top: $port is new, tied low against the release"
 done
+# inputs that the unit's list holds, such as resets that also open its gates
+if [ -n "${GATE_EQUIV_HOLD:-}" ]; then
+    IFS=',' read -r -a holds <<< "$GATE_EQUIV_HOLD"
+    held+=("${holds[@]}")
+fi
 constants=""
 if [ ${#held[@]} -gt 0 ]; then
     constants="constants: {$(IFS=,; echo "${held[*]}" | sed 's/,/, /g')}"
+fi
+# a unit listed with a reset is proved from it, the reset held for two ticks
+if [ -n "${GATE_EQUIV_RESET:-}" ]; then
+    constants="$constants
+reset: {$GATE_EQUIV_RESET}
+reset_cycles: 2"
 fi
 
 # an x of the RTL may take any value only where the RTL leaves one
