@@ -56,6 +56,8 @@ include scripts/integration.mk
 include scripts/test_mode_exit.mk
 include scripts/mutant_proofs.mk
 include scripts/workload_events.mk
+include scripts/gate_checks.mk
+include scripts/extra_drc.mk
 
 all: synth $(SIGNOFF_INPUTS)
 

@@ -25,9 +25,9 @@ def config_macros(root, path):
     return macros
 
 
-def release_copy(root, files, patch, work):
+def release_copy(root, files, patch, work, name="release_1_0_rtl"):
     # the RTL and whatever else the patch changes, patched in a folder of their own
-    copy = os.path.join(work, "release_1_0_rtl")
+    copy = os.path.join(work, name)
     shutil.rmtree(copy, ignore_errors=True)
     touched = re.findall(r"^\+\+\+ [^/\s]+/(\S+)", open(patch).read(), re.M)
     for path in sorted(set(files) | set(touched)):
