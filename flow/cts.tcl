@@ -330,6 +330,68 @@ foreach {clock roots} $clock_roots {
 }
 
 estimate_parasitics -placement
+
+# quadrant balance
+# The trunk brings the four taps in at one time, but the quadrants' trees differ in depth and wire:
+# with cells no larger than sg13g2_buf_8 the median register of one quadrant came 0.41 ns after
+# another's. Each earlier quadrant's tree is therefore moved behind a chain of TRUNK_BUFFER cells at
+# its tap, one cell for each stage delay by which its median register is early, until every median
+# lies within QUADRANT_TOLERANCE ns of the latest. The memory chains start at the taps, ahead of these
+# cells, and are built to the register median below.
+proc quadrant_median {quadrant} {
+  global block
+  set pins [lindex [clock_tree_below [$block findNet clock_tap_${quadrant}_net] 0] 0]
+  return [median [lmap entry $pins {get_property [get_pins [lindex $entry 0]] arrival_max_rise}]]
+}
+foreach round {1 2 3} {
+  set medians [dict create]
+  foreach quadrant $quadrants {
+    dict set medians $quadrant [quadrant_median $quadrant]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $medians]]
+  set moved 0
+  foreach quadrant $quadrants {
+    set early [expr {$latest - [dict get $medians $quadrant]}]
+    if {$early <= $::env(QUADRANT_TOLERANCE)} {
+      continue
+    }
+    set tap [$block findInst clock_tap_$quadrant]
+    set tap_net [$block findNet clock_tap_${quadrant}_net]
+    set stage [get_property [get_pins clock_tap_$quadrant/X] arrival_max_rise]
+    set stage [expr {$stage - [get_property [get_pins clock_tap_$quadrant/A] arrival_max_rise]}]
+    set count [expr {max(1, round($early / $stage))}]
+    lassign [$tap getLocation] x y
+    set loads [lsearch -all -inline -not [$tap_net getITerms] [$tap findITerm X]]
+    set net $tap_net
+    set existing [llength [lsearch -all -inline [lmap cell [$block getInsts] {$cell getName}] clock_balance_${quadrant}_*]]
+    for {set step 1} {$step <= $count} {incr step} {
+      set name clock_balance_${quadrant}_[expr {$existing + $step}]
+      set cell [odb::dbInst_create $block $trunk_master $name]
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      [$cell findITerm A] connect $net
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$cell findITerm X] connect $net
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr moved
+    puts [format "clock balance: quadrant %s %.3f ns early, %d more cells at its tap" $quadrant $early $count]
+  }
+  if {$moved == 0} {
+    break
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+foreach quadrant $quadrants {
+  puts [format "clock balance: quadrant %s median register at %.3f ns" $quadrant [quadrant_median $quadrant]]
+}
+
 write_db $::env(RESULTS_DIR)/5_cts_tree.odb
 
 # SRAM clock pins

@@ -135,18 +135,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     set flops [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 
-    # the tail of the chain is no synchronizer stage
-    if {$segment eq [lindex $placed end]} {
-      for {set last [expr {[llength $flops] - 1}]} {$last >= 0} {incr last -1} {
-        if {![first_stage [lindex $flops $last] $domain $domains]} {
-          break
-        }
+    # The tail of each segment is no synchronizer stage: it feeds the next segment's first flop, of
+    # another clock, or a lockup latch, or ends the chain, and a first stage may feed only its second.
+    for {set last [expr {[llength $flops] - 1}]} {$last >= 0} {incr last -1} {
+      if {![first_stage [lindex $flops $last] $domain $domains]} {
+        break
       }
-      if {$last < 0} {
-        error "chain $chain has no flop to end on"
-      }
-      set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
     }
+    if {$last < 0} {
+      error "a segment of chain $chain has no flop to end on"
+    }
+    set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
     lappend order [list $domain $flops]
   }
 
