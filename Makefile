@@ -58,6 +58,7 @@ include scripts/mutant_proofs.mk
 include scripts/workload_events.mk
 include scripts/gate_checks.mk
 include scripts/extra_drc.mk
+include scripts/gate_cosim.mk
 
 all: synth $(SIGNOFF_INPUTS)
 
@@ -137,7 +138,8 @@ model-check:
 	@echo "model-check: a changed case fails as it must"
 
 # continuous integration
-test: signoff-ci model-check workload-events test-mode-exit equiv-placed early check-floorplan check-selftest
+test: signoff-ci model-check workload-events test-mode-exit gate-equiv gate-wrong-enable gate-wrong-enable-selftest gate-cosim \
+  equiv-placed early check-floorplan check-selftest
 
 clean:
 	rm -rf $(BUILD)/syn $(BUILD)/signoff $(BUILD)/signoff_ci $(BUILD)/signoff_early $(BUILD)/signoff_early_synth

@@ -50,7 +50,7 @@ def read_units(path):
     units = []
     for number, line in enumerate(open(path), 1):
         words = line.split()
-        if not words:
+        if not words or words[0].startswith("#"):
             continue
         if len(words) < 3:
             raise ValueError(f"{path}:{number}: a unit, its clocks and its files are needed")
