@@ -266,6 +266,20 @@ foreach pad [$block getInsts] {
     } elseif {$wire_low > $high && $wire_low - $clearance < $high} {
       lappend patches [list $high $wire_low $common_low $common_high]
     }
+    # A wire of the same net that enters a slot between two fingers, as a grid strap does where it
+    # meets the ring, fills the slot over their common length. The patch stays shorter than the width
+    # at which the metal would need slits again.
+    for {set index 1} {$index < $count} {incr index} {
+      set slot_low [expr {$low + $index * ($finger + $clearance) - $clearance}]
+      set slot_high [expr {$slot_low + $clearance}]
+      if {$wire_high + $clearance <= $slot_low || $wire_low - $clearance >= $slot_high} {
+        continue
+      }
+      if {$common_high - $common_low >= $finger_limit} {
+        error "a wire of [$net getName] runs [expr {($common_high - $common_low) / double($dbu)}] um in a slot of the feed to [$pad getName]"
+      }
+      lappend patches [list $slot_low $slot_high $common_low $common_high]
+    }
   }
   set swire [odb::dbSWire_create $net ROUTED]
   foreach strap $straps {
