@@ -30,9 +30,10 @@ $(ECO_FROZEN)/7_final.odb: $(FINAL).odb $(FINAL).gds $(ECO_SRC)/.patched
 	cp $(FINAL).odb $(FINAL).def $(FINAL).gds $(@D)/
 
 # The register takes the group nearest to CONTROL. The permits' groups are the nearest to them
-# whose use keeps every cell within reach of a whole group: a group of the east column is the only
-# one in reach of some cells along the core's east edge (see the specification, Metal-only ECO).
-PERMIT_FORCE_GROUPS := spare_7_6 spare_10_10 spare_9_10
+# whose use keeps every cell within reach of a whole group: permit_a takes the nearest (161 um);
+# permit_b's nearest, spare_9_11 of the east column, would leave 26 cells along the core's east edge
+# beyond 200 um (266 um), so it takes spare_9_10, 277 um away (see the specification, Metal-only ECO).
+PERMIT_FORCE_GROUPS := spare_6_7 spare_10_11 spare_9_10
 
 ECO_INPUTS := $(ECO_FROZEN)/7_final.odb flow/setup.tcl flow/reports.tcl flow/eco_permit_force.tcl $(PNR_HOOKS)
 
@@ -87,7 +88,7 @@ $(ECO_VIEWS_DIR)/$(TOP)_xor.txt: check-eco-xor scripts/view_header.py
 
 # picture of the ECO's wiring, from the CONTROL register's corner to the permit registers
 $(ECO_PNR)/eco.png: $(ECO_PNR)/7_final.def scripts/eco_picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_AREA="1380 1520 2420 2120" PICTURE_GROUPS="$(PERMIT_FORCE_GROUPS)" \
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_AREA="1500 1350 2420 2120" PICTURE_GROUPS="$(PERMIT_FORCE_GROUPS)" \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/eco_picture.tcl > $(ECO_PNR)/logs/eco_picture.log 2>&1 \
 	  || { tail -20 $(ECO_PNR)/logs/eco_picture.log; exit 1; }
 
