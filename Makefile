@@ -57,6 +57,7 @@ include scripts/test_mode_exit.mk
 include scripts/mutant_proofs.mk
 include scripts/workload_events.mk
 include scripts/gate_checks.mk
+include scripts/gate_equiv_open.mk
 include scripts/extra_drc.mk
 include scripts/gate_cosim.mk
 
@@ -138,7 +139,8 @@ model-check:
 	@echo "model-check: a changed case fails as it must"
 
 # continuous integration
-test: signoff-ci model-check workload-events test-mode-exit gate-equiv gate-wrong-enable gate-wrong-enable-selftest gate-cosim \
+test: signoff-ci model-check workload-events test-mode-exit gate-equiv gate-equiv-open gate-wrong-enable \
+  gate-wrong-enable-selftest gate-cosim \
   equiv-placed early check-floorplan check-selftest
 
 clean:
