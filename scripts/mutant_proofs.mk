@@ -7,9 +7,12 @@ MUTANT_BUDGET_S ?= 900
 MUTANT_CORE_CLOCKS := clk,fe_a_clk,fe_b_clk,spi_sclk
 
 # patch in tests/cases, unit and its parameters, clocks, expected result
+# Release 2.0's survivors 7 (the DRAIN decode) and 28 (a staged bound's gate enable); release 1.x's
+# survivor 27 (the scan-out gate) is caught by release 2.0's benches. Survivor 2 (the cascade
+# engine's slot_on_q without its reset) differs at blm_cascade's ports, where no clear pass need
+# follow a reset, so it has no proof here (see signoff/pending).
 MUTANT_CASES := \
 	mutant_08_drain_state/blm_slot_timer/clk/equal \
-	mutant_27_scan_out_gate/blm_core/$(MUTANT_CORE_CLOCKS)/equal \
 	caught_102_drain_done/blm_slot_timer/clk/differ \
 	mutant_02_bound_enable/blm_core/$(MUTANT_CORE_CLOCKS)/equal
 
