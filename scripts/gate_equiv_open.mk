@@ -3,8 +3,8 @@
 # unproven in every unit whose own files it changes.
 GATE_EQUIV_OPEN_DIR ?= $(BUILD)/gate_equiv_open
 GATE_EQUIV_OPEN_UNITS := tests/cases/gate_equiv_open_units.txt
-GATE_EQUIV_OPEN_BAD := tests/cases/gate_equiv_open_flag_wrong.patch tests/cases/gate_equiv_open_isolation_wrong.patch \
-  tests/cases/gate_equiv_open_rdata_wrong.patch
+GATE_EQUIV_OPEN_BAD := tests/cases/open_equiv_flag_wrong.patch tests/cases/open_equiv_isolation_wrong.patch \
+  tests/cases/open_equiv_rdata_wrong.patch
 
 .PHONY: gate-equiv-open
 gate-equiv-open:
