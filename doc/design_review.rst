@@ -72,8 +72,8 @@ sign-off checks by their name in the sign-off command.
      - ``thresholds`` (each permit armed and removed alone); ``link``
        (``scan_en`` and ``scan_in`` high with ``test_mode`` low,
        ``scan_out`` checked low); ``check-permits`` (two registers, disjoint
-       gate cones and 56.7 um between the registers on the final database,
-       and the same on the ECO's)
+       gate cones and at least 50 um between the registers on the final
+       database and on the ECO's, 56.7 um in release 1.1)
    * - R5
      - The SPI domain left reset through a synchronizer on the idle
        ``spi_sclk``, so the first two bits of the first frame after a reset
@@ -122,8 +122,9 @@ sign-off checks by their name in the sign-off command.
      - high
      - 52 % is measured on the final routed database, and the outline is
        sized at RTL freeze from a trial run to routing.
-     - ``check-utilization`` on the final database (52.05 % with the outline
-       fixed at RTL freeze)
+     - ``check-utilization`` on the final database (52.05 % in release 1.1
+       with the outline fixed at RTL freeze; release 2.0's outline in the
+       specification, Floorplan)
    * - R10
      - The die left no room for the bond pads outside the pad cells.
      - medium
@@ -204,7 +205,8 @@ sign-off checks by their name in the sign-off command.
      - medium
      - ``SHORT_DEPTH`` set to 8. The outline followed the netlist until RTL
        freeze and was then fixed at a core of 1986.72 x 1988.28 um and a die
-       of 2749 um.
+       of 2749 um. Release 2.0 shrinks it to a core of 1958.88 x 1961.82 um
+       and a die of 2722 um.
      - ``check-floorplan`` (outline, utilization before the tree); sign-off
        ``size``
    * - S9
@@ -278,7 +280,8 @@ sign-off checks by their name in the sign-off command.
        of that block end. The run prints its own window, 200 slots either
        side, and the sign-off takes it by the figures' names. The highest
        1 us slice of the window is analysed too and held against the
-       target (specification, Heaviest draw).
+       target (specification, Heaviest draw). From release 2.0 on the goal
+       is the window's figure, with the slice beside it (P1).
      - ``workload-events`` (reload overlaps the level-9 write-back and its
        staging pass in both lanes, all inside the window; fails on the
        workload of release 1.0); sign-off ``power`` and ``ir`` over the
@@ -330,3 +333,229 @@ double-data-rate capture windows (7.475 ns and 1.0 ns), the SPI budgets (5 ns
 and 55 ns of path), the permit clock-to-pad (9.6 ns against 12 ns at 10 pF),
 the clock insertion, the static IR drop with supply pads on the north and east
 edges only, the window widths and the port schedule of the channel memories.
+
+Release 2.0
+-----------
+
+The plan of release 2.0, a cut of the power at the heaviest draw on a new
+layout of the same pinout and function, with the testbench unchanged, was
+reviewed before design work in the same way. Findings P1 to P5 below changed
+the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 6 30 32
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The goal was held against the 10 us window, whose analysis counts the
+       threshold and cascade memories at 0.10 mW against about 14 mW in their
+       own 1 us slice. A cut of the window by 15 % would leave the highest
+       1 us slice (75.86 mW), from which the supply is planned, only about
+       12 % lower, and gating the idle memories' clocks would lower the window
+       without touching the slice.
+     - high
+     - The goal is stated as the window's figure, at most 53.3 mW. The highest
+       1 us slice is reported beside it with its own change, and it must not
+       rise.
+     - sign-off ``power`` against the goal on the final database and on the
+       permit-force ECO's; ``power-peak`` on both
+   * - P2
+     - The saving assumed most flops to be ungated. Of 9,972 flops, 8,577 run
+       on ``clk`` and at least 5,118 of those were already gated (threshold
+       cache 2,304, staged bounds and remainders 1,854, short-window delay
+       lines 960). 1,313 run on the forwarded clocks at 40.08 MHz, and the
+       memories are enabled only when accessed. The ungated flops drew about
+       6 mW, so a cut of 15 % (8.9 mW) had no basis.
+     - high
+     - A goal of 10 % (53.3 mW), from the levers that the power report shows:
+       ungated flops (FIFO storage words, lane ports, BIST and diagnostic
+       registers), the clock tree's buffers under the kit's fanout limit of 8
+       and the 180 ps slew target, the memory clock chains, and operand
+       isolation of logic that switches on unused data.
+     - run record Release 2.0 (each change and its saving on the final
+       database)
+   * - P3
+     - A sequential equivalence of the new RTL with release 1.1's over the
+       whole chip cannot finish. Nothing is compared until a clear pass and a
+       block end have passed, one change of a gate enable in the core stayed
+       undecided after 900 s, and gated memory clocks would differ in every
+       idle cycle. A depth reached proves nothing, and line and branch
+       coverage cannot show that every term of an enable was exercised.
+     - high
+     - Each new gate has evidence of its own. A gate that replaces a hold
+       multiplexer is proved equal with the gate taken as an enable. An
+       enable narrower than the old load condition gets a proof at the
+       unit's ports from reset, or an assertion in the RTL that the registers
+       never need a new value while the gate is closed. A memory clock gate
+       would need an assertion that it is open in every cycle in which the
+       macro is enabled, in operation and in BIST.
+     - ``gate-equiv``; ``gate-wrong-enable`` with the assertion of each gate
+       (specification, Verification, Clock gates) and its self-test
+   * - P4
+     - Taking the spare flops off the clock (0.94 mW) breaks the metal-only
+       ECO. Connecting a spare flop's clock adds a sink to the tree, which the
+       ECO's frozen table (clock tree kept) rejects, on a leaf built for at
+       most 8 sinks.
+     - high
+     - The spare flops stay sinks of the core clock tree, and their power is
+       not part of the saving.
+     - the permit-force ECO's frozen check (clock tree kept)
+   * - P5
+     - One run of the kit's extra DRC rules on the final GDS while closure
+       goes on checks a GDS that later hold, antenna and fill changes
+       replace, and a fix below Metal1 after the freeze would void the ECO's
+       XOR. The extra rules take over an hour, the layout configuration that
+       the sign-off runs include turns them off, and included files cannot
+       override one another.
+     - medium
+     - The extra rules run twice, with a configuration and an output folder
+       of their own: on the first routed and filled GDS, to find causes, and
+       on the GDS to be frozen, before the ECO. Fixes land before the freeze,
+       and the ECO's GDS gets the same run or a stated reason.
+     - the two runs of their own configuration, results in the run record
+       Release 2.0
+
+The clock gates and operand isolation of the datapath were reviewed from the
+RTL before the layout runs. Findings G1 to G6 below changed the RTL or the
+checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 6 30 32
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - In the cascade a channel select (``channel_2``) was used ahead of its
+       declaration. The simulator and synthesis accept this, but the
+       equivalence checker's front end rejects it, so the cascade could not
+       be proved at all.
+     - high
+     - ``channel_2`` is declared before its first use.
+     - ``gate-equiv`` (the cascade unit is read and proved); sign-off
+       ``equiv``
+   * - G2
+     - Operand isolation changes the next-state logic of gated registers in
+       cycles in which their gate is closed, release 1.1's gates of the
+       staged bounds and the remainders (reach) included. A comparison of
+       plain next states therefore reports differences that no register ever
+       loads.
+     - medium
+     - The equivalence compares next states qualified by their enables: every
+       clock gate is taken as the enable of its registers.
+     - ``gate-equiv`` with the gates as enables, from reset for the cascade;
+       ``gate-equiv-open`` for the compare unit, which the equivalence
+       checker left undecided
+   * - G3
+     - The threshold unit's reload block kept a hold branch that its new gate
+       makes unreachable, a branch that no run can cover.
+     - low
+     - The branch is removed.
+     - sign-off ``coverage``
+   * - G4
+     - The cascade engine's gate covers 7 flops, under the rule of 8 flops a
+       gate, and it opens in every slot.
+     - low
+     - Kept. Its saving is small and is measured with the unit.
+     - run record Release 2.0 (power by unit)
+   * - G5
+     - The ``fill_valid`` term of the threshold word gate is redundant with
+       its other terms, so the word assertion cannot show its loss.
+     - info
+     - None needed. The assertion is seen to fire when ``load_valid`` or
+       ``reload_q`` is dropped instead.
+     - ``thresholds`` and ``workload`` on those two wrong enables
+   * - G6
+     - The compare unit's flag gate needed a test enable, and the unit had
+       no port for it.
+     - low
+     - The port is added, and the lane connects it.
+     - every testbench run; ``gate-equiv-open`` (the compare unit); ``gate-cosim``
+       (the lane against release 1.1)
+
+The second review of the gates covers the FIFO, the lane ports, the register
+file, BIST and the slot timer. Its findings follow as G7 on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 6 30 32
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G7
+     - The FIFO's gates are also open while their own registers' reset is
+       asserted. Released exactly at a rising clock edge, a reset finds the
+       gate still open, and with the hold multiplexers gone each register
+       takes its D input: an empty FIFO reads as holding a word and the pop
+       count reads 1, where release 1.1 held its registers. The equivalence
+       against release 1.1 therefore fails with the resets free. Shown by a
+       side-by-side simulation of the two FIFOs.
+     - medium
+     - None in the RTL: every release of these resets comes from a
+       synchronizer one clock edge earlier, and the removal checks of static
+       timing keep it off the edge. The equivalence holds the three resets
+       inactive, so it compares the gates in operation; the reset itself is
+       compared by the co-simulation, which releases no reset at an edge.
+     - sign-off ``slack`` (removal and recovery in every mode and corner,
+       scan included); ``gate-equiv`` (the FIFO with its resets held);
+       ``gate-cosim`` (resets alone and together in traffic, against release
+       1.1); ``check-reset4``
+   * - G8
+     - The same holds for the core's ``gate_open``, which opens every gate of
+       the slot timer, the register file and the lanes while ``core_rst_n``
+       is low: the release edge is now a load edge behind each open gate, and
+       the counters among those registers (slot, turn position, clear address,
+       ``cycle_high``) would step once if the release met a clock edge.
+     - low
+     - None in the RTL, as for G7. The specification's reset section says that
+       the release edge of ``core_rst_n`` is a load edge behind each gate.
+     - sign-off ``slack`` (removal from the core reset synchronizer and, in
+       scan, from ``rst_n``); ``check-reset4``
+   * - G9
+     - The lane's own gates (``spare_q``, ``casc_q``, ``rdata_q``) have no
+       decided equivalence: the checker ended undecided on the lane, from
+       reset too, and on release 1.1's lane with only these three gates. A
+       diagnostic read pending when a clear pass starts is not reached by the
+       locked testbench.
+     - medium
+     - The lane is co-simulated against release 1.1's, every output compared
+       every cycle: a diagnostic read in each phase, a read in the cycle in
+       which the engine takes the same memory, a cascade read held by a
+       write of the same word, reads issued one to three cycles before a
+       clear pass, and random traffic with block ends up to level 9. A lane
+       with the spare gate's enable broken must mismatch.
+     - ``gate-cosim``; ``spi``
+   * - G10
+     - The BIST stage's address gate is narrower than the old load condition
+       at the stage's ports (the address may change while the stage's enable
+       is low, which the memories never see, since their BIST enable then
+       selects the functional address), so the equivalence differs there; the
+       BIST unit is equal only from reset.
+     - low
+     - The stage is left off the equivalence list; its evidence is its
+       assertion, which fires on a wrong enable. The BIST unit is proved from
+       ``rst_n``.
+     - ``gate-wrong-enable`` (``bist``); ``gate-equiv`` (``blm_mbist`` from
+       reset); ``check-bist`` on the final netlist
+   * - G11
+     - With the test enable high no new gate is compared anywhere: the
+       equivalence holds it low and the testbench never clocks with it high.
+       With clocks running and the test enable high, release 2.0's registers
+       load their D input where release 1.1's held.
+     - low
+     - None: the test enable is high only in scan shift, where every flop
+       takes its scan input.
+     - ``check-scan`` on the final netlist (both chains shifted through the
+       gates)
+

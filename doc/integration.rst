@@ -32,12 +32,15 @@ The core grid was sized for 150 mW (125 mA), a vectorless estimate of the
 placed design, which puts about 25 mA on each core supply pad. The heaviest
 draw that the requirements define, every channel in the top range while an
 energy step reloads the threshold cache and the level-9 window rolls over, is
-made by the testbench's workload run. On the final database the sign-off
-gives 59.2 mW and a static drop of 0.363 % over the run's 10 us window
-around it, and 75.9 mW and 0.441 % over its highest 1 us slice. The core
-supply should be planned for the slice's figure, about 63 mA, or 13 mA on each
-core supply pad. While the chip is configured with the lanes stopped it draws
-about 24 mW. The drop is specified with the pads on the north and east
+made by the testbench's workload run. On release 2.0's final database the
+sign-off gives 39.91 mW and a static drop of 0.287 % (3.4 mV) over
+the run's 10 us window around it, and 61.83 mW and 0.383 % (4.6 mV) over
+its highest 1 us slice (run record Release 2.0). Release 1.1 gave 59.2 mW and
+0.363 % over the window, and 75.9 mW and 0.441 % over the slice. The core
+supply should be planned for the slice's figure, which may not exceed release
+1.1's 75.9 mW, about 63 mA or 13 mA on each core supply pad. While the chip was
+configured with the lanes stopped, release 1.1 drew about 24 mW. The drop is
+specified with the pads on the north and east
 edges only, so no pad may be left unbonded. Every signal pad
 is a plain 3.3 V input (``sg13g2_IOPadIn``) or a 16 mA output
 (``sg13g2_IOPadOut16mA``). The outputs are timed into 10 pF, so board traces
@@ -46,86 +49,88 @@ within that.
 
 The 69 pads are listed below in order round the die, clockwise from the
 south-west corner, with the centre of each 70 um bond pad measured from the
-lower left corner of the die, which is 2,749 um square. A place counts from
-the south end of the west edge (W), the west end of the north edge (N), the
-north end of the east edge (E) and the west end of the south edge (S), as in
-the Outwash-BLM specification (Pads). The bond pads stand at a pitch of
-104 um on the west and south edges, 136 um on the north edge and 145 um on the
-east edge. ``make pad-list`` writes the table from the final database.
+lower left corner of the die, which is 2,722 um square (2,749 um in release
+1.1, so every coordinate moved). A place counts from the south end of the west
+edge (W), the west end of the north edge (N), the north end of the east edge
+(E) and the west end of the south edge (S), as in the Outwash-BLM
+specification (Pads). The bond pads stand at a pitch of 102 um on the west and
+south edges, 135 um on the north edge and 144 um on the east edge. ``make
+pad-list`` writes the table from the final database.
 
 ===  =====  =================  ===================  ===========  =====  ======  ======
 No.  Place  Pin                Pad cell             Direction    Drive  x (um)  y (um)
 ===  =====  =================  ===================  ===========  =====  ======  ======
-1    W01    ``fe_a_data[0]``   sg13g2_IOPadIn       input               105.0   386.0
-2    W02    ``fe_a_data[1]``   sg13g2_IOPadIn       input               105.0   490.0
-3    W03    ``fe_a_data[2]``   sg13g2_IOPadIn       input               105.0   594.0
+1    W01    ``fe_a_data[0]``   sg13g2_IOPadIn       input               105.0   392.0
+2    W02    ``fe_a_data[1]``   sg13g2_IOPadIn       input               105.0   494.0
+3    W03    ``fe_a_data[2]``   sg13g2_IOPadIn       input               105.0   596.0
 4    W04    ``fe_a_data[3]``   sg13g2_IOPadIn       input               105.0   698.0
-5    W05    ``fe_a_data[4]``   sg13g2_IOPadIn       input               105.0   802.0
-6    W06    ``fe_a_data[5]``   sg13g2_IOPadIn       input               105.0   906.0
-7    W07    ``fe_a_data[6]``   sg13g2_IOPadIn       input               105.0   1010.0
-8    W08    ``fe_a_data[7]``   sg13g2_IOPadIn       input               105.0   1114.0
-9    W09    ``fe_a_data[8]``   sg13g2_IOPadIn       input               105.0   1218.0
-10   W10    ``fe_a_frame``     sg13g2_IOPadIn       input               105.0   1322.0
-11   W11    ``fe_a_clk``       sg13g2_IOPadIn       input               105.0   1426.0
-12   W12    ``fe_a_data[9]``   sg13g2_IOPadIn       input               105.0   1530.0
-13   W13    ``fe_a_data[10]``  sg13g2_IOPadIn       input               105.0   1634.0
-14   W14    ``fe_a_data[11]``  sg13g2_IOPadIn       input               105.0   1738.0
-15   W15    ``fe_a_data[12]``  sg13g2_IOPadIn       input               105.0   1842.0
-16   W16    ``fe_a_data[13]``  sg13g2_IOPadIn       input               105.0   1946.0
-17   W17    ``fe_a_data[14]``  sg13g2_IOPadIn       input               105.0   2050.0
-18   W18    ``fe_a_data[15]``  sg13g2_IOPadIn       input               105.0   2154.0
-19   W19    ``fe_a_data[16]``  sg13g2_IOPadIn       input               105.0   2258.0
-20   W20    ``fe_a_data[17]``  sg13g2_IOPadIn       input               105.0   2362.0
-21   N01    ``test_mode``      sg13g2_IOPadIn       input               422.0   2644.0
-22   N02    ``scan_en``        sg13g2_IOPadIn       input               558.0   2644.0
-23   N03    ``scan_in[0]``     sg13g2_IOPadIn       input               694.0   2644.0
-24   N04    ``scan_in[1]``     sg13g2_IOPadIn       input               830.0   2644.0
-25   N05    ``IOVSS``          sg13g2_IOPadIOVss    I/O ground          966.0   2644.0
-26   N06    ``VDD``            sg13g2_IOPadVdd      core supply         1102.0  2644.0
-27   N07    ``VSS``            sg13g2_IOPadVss      core ground         1238.0  2644.0
-28   N08    ``rst_n``          sg13g2_IOPadIn       input               1374.0  2644.0
-29   N09    ``spi_cs_n``       sg13g2_IOPadIn       input               1510.0  2644.0
-30   N10    ``spi_sclk``       sg13g2_IOPadIn       input               1646.0  2644.0
-31   N11    ``spi_mosi``       sg13g2_IOPadIn       input               1782.0  2644.0
-32   N12    ``spi_miso``       sg13g2_IOPadOut16mA  output       16 mA  1918.0  2644.0
-33   N13    ``VDD``            sg13g2_IOPadVdd      core supply         2054.0  2644.0
-34   N14    ``VSS``            sg13g2_IOPadVss      core ground         2190.0  2644.0
-35   N15    ``clk``            sg13g2_IOPadIn       input               2326.0  2644.0
-36   E01    ``VDD``            sg13g2_IOPadVdd      core supply         2644.0  2317.0
-37   E02    ``VSS``            sg13g2_IOPadVss      core ground         2644.0  2172.0
-38   E03    ``permit_a``       sg13g2_IOPadOut16mA  output       16 mA  2644.0  2027.0
-39   E04    ``permit_b``       sg13g2_IOPadOut16mA  output       16 mA  2644.0  1882.0
-40   E05    ``irq``            sg13g2_IOPadOut16mA  output       16 mA  2644.0  1737.0
-41   E06    ``VDD``            sg13g2_IOPadVdd      core supply         2644.0  1592.0
-42   E07    ``VSS``            sg13g2_IOPadVss      core ground         2644.0  1447.0
-43   E08    ``IOVDD``          sg13g2_IOPadIOVdd    I/O supply          2644.0  1302.0
-44   E09    ``IOVSS``          sg13g2_IOPadIOVss    I/O ground          2644.0  1157.0
-45   E10    ``IOVDD``          sg13g2_IOPadIOVdd    I/O supply          2644.0  1012.0
-46   E11    ``scan_out[0]``    sg13g2_IOPadOut16mA  output       16 mA  2644.0  867.0
-47   E12    ``scan_out[1]``    sg13g2_IOPadOut16mA  output       16 mA  2644.0  722.0
-48   E13    ``VDD``            sg13g2_IOPadVdd      core supply         2644.0  577.0
-49   E14    ``VSS``            sg13g2_IOPadVss      core ground         2644.0  432.0
-50   S20    ``fe_b_data[17]``  sg13g2_IOPadIn       input               2362.0  105.0
-51   S19    ``fe_b_data[16]``  sg13g2_IOPadIn       input               2258.0  105.0
-52   S18    ``fe_b_data[15]``  sg13g2_IOPadIn       input               2154.0  105.0
-53   S17    ``fe_b_data[14]``  sg13g2_IOPadIn       input               2050.0  105.0
-54   S16    ``fe_b_data[13]``  sg13g2_IOPadIn       input               1946.0  105.0
-55   S15    ``fe_b_data[12]``  sg13g2_IOPadIn       input               1842.0  105.0
-56   S14    ``fe_b_data[11]``  sg13g2_IOPadIn       input               1738.0  105.0
-57   S13    ``fe_b_data[10]``  sg13g2_IOPadIn       input               1634.0  105.0
-58   S12    ``fe_b_data[9]``   sg13g2_IOPadIn       input               1530.0  105.0
-59   S11    ``fe_b_clk``       sg13g2_IOPadIn       input               1426.0  105.0
-60   S10    ``fe_b_frame``     sg13g2_IOPadIn       input               1322.0  105.0
-61   S09    ``fe_b_data[8]``   sg13g2_IOPadIn       input               1218.0  105.0
-62   S08    ``fe_b_data[7]``   sg13g2_IOPadIn       input               1114.0  105.0
-63   S07    ``fe_b_data[6]``   sg13g2_IOPadIn       input               1010.0  105.0
-64   S06    ``fe_b_data[5]``   sg13g2_IOPadIn       input               906.0   105.0
-65   S05    ``fe_b_data[4]``   sg13g2_IOPadIn       input               802.0   105.0
+5    W05    ``fe_a_data[4]``   sg13g2_IOPadIn       input               105.0   800.0
+6    W06    ``fe_a_data[5]``   sg13g2_IOPadIn       input               105.0   902.0
+7    W07    ``fe_a_data[6]``   sg13g2_IOPadIn       input               105.0   1004.0
+8    W08    ``fe_a_data[7]``   sg13g2_IOPadIn       input               105.0   1106.0
+9    W09    ``fe_a_data[8]``   sg13g2_IOPadIn       input               105.0   1208.0
+10   W10    ``fe_a_frame``     sg13g2_IOPadIn       input               105.0   1310.0
+11   W11    ``fe_a_clk``       sg13g2_IOPadIn       input               105.0   1412.0
+12   W12    ``fe_a_data[9]``   sg13g2_IOPadIn       input               105.0   1514.0
+13   W13    ``fe_a_data[10]``  sg13g2_IOPadIn       input               105.0   1616.0
+14   W14    ``fe_a_data[11]``  sg13g2_IOPadIn       input               105.0   1718.0
+15   W15    ``fe_a_data[12]``  sg13g2_IOPadIn       input               105.0   1820.0
+16   W16    ``fe_a_data[13]``  sg13g2_IOPadIn       input               105.0   1922.0
+17   W17    ``fe_a_data[14]``  sg13g2_IOPadIn       input               105.0   2024.0
+18   W18    ``fe_a_data[15]``  sg13g2_IOPadIn       input               105.0   2126.0
+19   W19    ``fe_a_data[16]``  sg13g2_IOPadIn       input               105.0   2228.0
+20   W20    ``fe_a_data[17]``  sg13g2_IOPadIn       input               105.0   2330.0
+21   N01    ``test_mode``      sg13g2_IOPadIn       input               416.0   2617.0
+22   N02    ``scan_en``        sg13g2_IOPadIn       input               551.0   2617.0
+23   N03    ``scan_in[0]``     sg13g2_IOPadIn       input               686.0   2617.0
+24   N04    ``scan_in[1]``     sg13g2_IOPadIn       input               821.0   2617.0
+25   N05    ``IOVSS``          sg13g2_IOPadIOVss    I/O ground          956.0   2617.0
+26   N06    ``VDD``            sg13g2_IOPadVdd      core supply         1091.0  2617.0
+27   N07    ``VSS``            sg13g2_IOPadVss      core ground         1226.0  2617.0
+28   N08    ``rst_n``          sg13g2_IOPadIn       input               1361.0  2617.0
+29   N09    ``spi_cs_n``       sg13g2_IOPadIn       input               1496.0  2617.0
+30   N10    ``spi_sclk``       sg13g2_IOPadIn       input               1631.0  2617.0
+31   N11    ``spi_mosi``       sg13g2_IOPadIn       input               1766.0  2617.0
+32   N12    ``spi_miso``       sg13g2_IOPadOut16mA  output       16 mA  1901.0  2617.0
+33   N13    ``VDD``            sg13g2_IOPadVdd      core supply         2036.0  2617.0
+34   N14    ``VSS``            sg13g2_IOPadVss      core ground         2171.0  2617.0
+35   N15    ``clk``            sg13g2_IOPadIn       input               2306.0  2617.0
+36   E01    ``VDD``            sg13g2_IOPadVdd      core supply         2617.0  2297.0
+37   E02    ``VSS``            sg13g2_IOPadVss      core ground         2617.0  2153.0
+38   E03    ``permit_a``       sg13g2_IOPadOut16mA  output       16 mA  2617.0  2009.0
+39   E04    ``permit_b``       sg13g2_IOPadOut16mA  output       16 mA  2617.0  1865.0
+40   E05    ``irq``            sg13g2_IOPadOut16mA  output       16 mA  2617.0  1721.0
+41   E06    ``VDD``            sg13g2_IOPadVdd      core supply         2617.0  1577.0
+42   E07    ``VSS``            sg13g2_IOPadVss      core ground         2617.0  1433.0
+43   E08    ``IOVDD``          sg13g2_IOPadIOVdd    I/O supply          2617.0  1289.0
+44   E09    ``IOVSS``          sg13g2_IOPadIOVss    I/O ground          2617.0  1145.0
+45   E10    ``IOVDD``          sg13g2_IOPadIOVdd    I/O supply          2617.0  1001.0
+46   E11    ``scan_out[0]``    sg13g2_IOPadOut16mA  output       16 mA  2617.0  857.0
+47   E12    ``scan_out[1]``    sg13g2_IOPadOut16mA  output       16 mA  2617.0  713.0
+48   E13    ``VDD``            sg13g2_IOPadVdd      core supply         2617.0  569.0
+49   E14    ``VSS``            sg13g2_IOPadVss      core ground         2617.0  425.0
+50   S20    ``fe_b_data[17]``  sg13g2_IOPadIn       input               2330.0  105.0
+51   S19    ``fe_b_data[16]``  sg13g2_IOPadIn       input               2228.0  105.0
+52   S18    ``fe_b_data[15]``  sg13g2_IOPadIn       input               2126.0  105.0
+53   S17    ``fe_b_data[14]``  sg13g2_IOPadIn       input               2024.0  105.0
+54   S16    ``fe_b_data[13]``  sg13g2_IOPadIn       input               1922.0  105.0
+55   S15    ``fe_b_data[12]``  sg13g2_IOPadIn       input               1820.0  105.0
+56   S14    ``fe_b_data[11]``  sg13g2_IOPadIn       input               1718.0  105.0
+57   S13    ``fe_b_data[10]``  sg13g2_IOPadIn       input               1616.0  105.0
+58   S12    ``fe_b_data[9]``   sg13g2_IOPadIn       input               1514.0  105.0
+59   S11    ``fe_b_clk``       sg13g2_IOPadIn       input               1412.0  105.0
+60   S10    ``fe_b_frame``     sg13g2_IOPadIn       input               1310.0  105.0
+61   S09    ``fe_b_data[8]``   sg13g2_IOPadIn       input               1208.0  105.0
+62   S08    ``fe_b_data[7]``   sg13g2_IOPadIn       input               1106.0  105.0
+63   S07    ``fe_b_data[6]``   sg13g2_IOPadIn       input               1004.0  105.0
+64   S06    ``fe_b_data[5]``   sg13g2_IOPadIn       input               902.0   105.0
+65   S05    ``fe_b_data[4]``   sg13g2_IOPadIn       input               800.0   105.0
 66   S04    ``fe_b_data[3]``   sg13g2_IOPadIn       input               698.0   105.0
-67   S03    ``fe_b_data[2]``   sg13g2_IOPadIn       input               594.0   105.0
-68   S02    ``fe_b_data[1]``   sg13g2_IOPadIn       input               490.0   105.0
-69   S01    ``fe_b_data[0]``   sg13g2_IOPadIn       input               386.0   105.0
+67   S03    ``fe_b_data[2]``   sg13g2_IOPadIn       input               596.0   105.0
+68   S02    ``fe_b_data[1]``   sg13g2_IOPadIn       input               494.0   105.0
+69   S01    ``fe_b_data[0]``   sg13g2_IOPadIn       input               392.0   105.0
 ===  =====  =================  ===================  ===========  =====  ======  ======
+
 
 Board requirements
 ------------------
@@ -207,78 +212,78 @@ port timing below.
      - typical (ns)
      - fast (ns)
    * - ``clk``
-     - 8,730 register clock pins
+     - 8,725 register clock pins
      - rising
-     - 2.44 to 2.85
-     - 1.55 to 1.84
-     - 1.05 to 1.27
+     - 2.93 to 3.25
+     - 1.86 to 2.07
+     - 1.25 to 1.41
    * - ``clk``
      - 12 memory clock pins
      - rising
-     - 2.34 to 2.51
-     - 1.49 to 1.60
-     - 1.03 to 1.10
+     - 2.89 to 3.06
+     - 1.82 to 1.92
+     - 1.22 to 1.30
    * - ``fe_a_clk``
      - 638 register clock pins
      - rising
-     - 1.61 to 1.71
-     - 1.00 to 1.08
-     - 0.66 to 0.72
+     - 1.28 to 1.60
+     - 0.80 to 0.99
+     - 0.52 to 0.64
    * - ``fe_a_clk``
      - 19 register clock pins
      - falling
-     - 1.93 to 1.94
-     - 1.21 to 1.22
-     - 0.78 to 0.80
+     - 1.98 to 2.00
+     - 1.23 to 1.25
+     - 0.79 to 0.80
    * - ``fe_b_clk``
      - 638 register clock pins
      - rising
-     - 1.32 to 1.41
-     - 0.82 to 0.88
-     - 0.53 to 0.57
+     - 1.46 to 1.78
+     - 0.91 to 1.11
+     - 0.61 to 0.72
    * - ``fe_b_clk``
      - 18 register clock pins
      - falling
-     - 1.87 to 1.88
-     - 1.17
-     - 0.75 to 0.76
+     - 2.02
+     - 1.27 to 1.28
+     - 0.82
    * - ``spi_sclk``
      - 81 register clock pins
      - rising
-     - 0.98 to 1.00
-     - 0.62 to 0.63
-     - 0.40 to 0.41
+     - 0.88 to 0.89
+     - 0.55
+     - 0.35 to 0.36
    * - ``spi_cs_n``
      - 1 register clock pin
      - falling
-     - 1.45
-     - 0.92
-     - 0.60
+     - 1.26
+     - 0.81
+     - 0.53
    * - ``clk`` (scan)
-     - 10,087 register clock pins
+     - 10,082 register clock pins
      - rising
-     - 2.44 to 2.92
-     - 1.55 to 1.87
-     - 1.05 to 1.28
+     - 2.89 to 3.25
+     - 1.84 to 2.07
+     - 1.24 to 1.41
    * - ``clk`` (scan)
      - 12 memory clock pins
      - rising
-     - 2.34 to 2.51
-     - 1.49 to 1.60
-     - 1.03 to 1.10
+     - 2.89 to 3.06
+     - 1.82 to 1.92
+     - 1.22 to 1.30
    * - ``clk`` (scan)
      - 37 register clock pins
      - falling
-     - 3.19 to 3.22
-     - 2.04 to 2.06
-     - 1.37 to 1.39
+     - 3.50 to 3.65
+     - 2.24 to 2.32
+     - 1.50 to 1.54
 
 The specification limits the insertion of ``clk`` to 3.5 ns from the clock
 pad and its skew to 0.6 ns. Counted from the pad's core-side pin, as the
-specification counts them, the extracted database gives 2.69 ns and a skew of
-0.51 ns at the slow corner with the 5 % late derate of this table. The
-project's clock check (``make check-clock``) times the same parasitics without
-derates and reads 2.55 ns and 0.44 ns.
+specification counts them, the extracted database gives 3.09 ns and a skew of 0.36 ns
+at the slow corner with the 5 % late derate of this table. The project's clock
+check (``make check-clock``) times the same parasitics without derates and
+reads 2.95 ns and 0.30 ns (Outwash-BLM specification, Clock tree).
 
 Port timing
 -----------
@@ -329,10 +334,9 @@ every board driver as the kit's ``sg13g2_buf_4`` and every output load as
 The final database meets these requirements with the margins below, measured
 in the same sessions as the clock insertion. An input's figure is its worst
 slack against the requirement above. An output's figure is its delay from the
-edge at its clock's pin to the output pin into 10 pF, latest and earliest. The
-controller therefore sees ``spi_miso`` at most 7.90 ns after the launching
-edge, against 55 ns, and the interlock sees the permits 2.61 to 8.01 ns after
-the edge of ``clk``, against 12 ns.
+edge at its clock's pin to the output pin into 10 pF, latest and earliest,
+which the controller holds against 55 ns for ``spi_miso`` and the interlock
+against 12 ns for the permits.
 
 .. list-table:: Port timing
    :header-rows: 1
@@ -346,97 +350,99 @@ the edge of ``clk``, against 12 ns.
    * - ``fe_a_data[17:0]``, ``fe_a_frame``
      - ``fe_a_clk``
      - setup slack
-     - 2.79
-     - 4.46
-     - 5.38
+     - 2.08
+     - 4.01
+     - 5.08
    * - ``fe_a_data[17:0]``, ``fe_a_frame``
      - ``fe_a_clk``
      - hold slack
-     - 0.74
-     - 0.81
+     - 0.70
+     - 0.80
      - 0.88
    * - ``fe_b_data[17:0]``, ``fe_b_frame``
      - ``fe_b_clk``
      - setup slack
-     - 2.75
-     - 4.43
-     - 5.35
+     - 2.68
+     - 4.39
+     - 5.34
    * - ``fe_b_data[17:0]``, ``fe_b_frame``
      - ``fe_b_clk``
      - hold slack
-     - 0.38
-     - 0.60
+     - 0.62
      - 0.74
+     - 0.84
    * - ``rst_n``
      - none
      - slack to the synchronizers
-     - 0.65
-     - 3.52
-     - 5.08
+     - 0.59
+     - 3.51
+     - 5.14
    * - ``spi_cs_n``, ``spi_mosi``
      - ``spi_sclk``
      - setup slack
-     - 1.13
-     - 2.49
-     - 3.26
+     - 0.31
+     - 1.99
+     - 2.93
    * - ``spi_cs_n``, ``spi_mosi``
      - ``spi_sclk``
      - hold slack
-     - 50.74
-     - 50.44
-     - 50.27
+     - 50.84
+     - 50.51
+     - 50.33
    * - ``irq``, ``permit_a``, ``permit_b``
      - ``clk``
      - latest output
-     - 8.01
-     - 4.94
-     - 3.38
+     - 9.30
+     - 5.69
+     - 3.84
    * - ``irq``, ``permit_a``, ``permit_b``
      - ``clk``
      - earliest output
-     - 6.67
-     - 3.93
-     - 2.61
+     - 7.18
+     - 4.25
+     - 2.83
    * - ``spi_miso``
      - ``spi_sclk``
      - latest output
-     - 7.90
-     - 4.80
-     - 3.20
+     - 7.01
+     - 4.28
+     - 2.91
    * - ``spi_miso``
      - ``spi_sclk``
      - earliest output
-     - 5.91
-     - 3.40
-     - 2.22
+     - 5.43
+     - 3.12
+     - 2.05
    * - ``fe_a_data[17:0]``, ``fe_a_frame``, ``fe_b_data[17:0]``,
        ``fe_b_frame``, ``rst_n``, ``scan_en``, ``scan_in[1:0]``, ``spi_cs_n``,
        ``spi_mosi``
      - ``clk`` (scan)
      - setup slack
-     - 7.39
-     - 10.19
-     - 11.70
+     - 8.69
+     - 11.04
+     - 12.28
    * - ``fe_a_data[17:0]``, ``fe_a_frame``, ``fe_b_data[17:0]``,
        ``fe_b_frame``, ``rst_n``, ``scan_en``, ``scan_in[1:0]``, ``spi_cs_n``,
        ``spi_mosi``
      - ``clk`` (scan)
      - hold slack
-     - 0.22
-     - 0.07
-     - 0.02
+     - 0.28
+     - 0.14
+     - 0.05
    * - ``irq``, ``permit_a``, ``permit_b``, ``scan_out[1:0]``, ``spi_miso``
      - ``clk`` (scan)
      - latest output
-     - 10.35
-     - 6.34
+     - 10.37
+     - 6.35
      - 4.24
    * - ``irq``, ``permit_a``, ``permit_b``, ``scan_out[1:0]``, ``spi_miso``
      - ``clk`` (scan)
      - earliest output
-     - 6.67
-     - 3.93
-     - 2.61
+     - 7.18
+     - 4.25
+     - 2.83
+
+Parasitics: slow slow_1p08V_125C.spef; typical typ_1p20V_25C.spef; fast fast_1p32V_m40C.spef.
 
 Reset
 -----
@@ -574,7 +580,7 @@ Scan
 
 Every flop whose clock comes from the ``clk`` pad or from a test clock
 multiplexer is a scan flop, 9,971 in all, stitched into two chains. The SPI
-reset-hold flop and the 149 spare flops are in no chain, so the permit
+reset-hold flop and the 145 spare flops are in no chain, so the permit
 force's register, a spare flop, is not loaded by scan and the chains keep
 their length. Each chain starts
 with its falling-edge segments, and a lockup latch stands between two
@@ -607,11 +613,10 @@ To shift, hold ``scan_en`` high and run ``clk`` at up to 20 MHz, the
 frequency of the ``scan`` constraints. Each rising edge shifts both chains by
 one flop, so a load or an unload takes 5,008 cycles, 250.4 us at 20 MHz. The
 tester changes ``scan_in`` and ``scan_en`` 0 to 10 ns after the rising edge of
-``clk`` (see Port timing). The final database gives ``scan_out`` 9.74 to
-10.35 ns after that edge at the slow corner and holds it for at least 3.06 ns
-at the fast corner. The tightest hold margin of the ``scan`` mode, 0.02 ns at
-the fast corner, is on the front-end data inputs, so the tester should not
-change them at the rising edge itself.
+``clk`` (see Port timing). ``scan_out`` is valid between the earliest and the
+latest output of the ``scan`` mode in the Port timing table. The hold margins
+of the ``scan`` mode's inputs are a fraction of a nanosecond at the fast
+corner, so the tester should not change them at the rising edge itself.
 
 To capture, hold ``scan_en`` low and give one or more periods of ``clk``. The
 registers capture on its rising edge and the 37 falling-edge capture registers
@@ -663,11 +668,13 @@ return 0 and write nothing.
 Metal-only changes
 ------------------
 
-The layout holds 149 groups of spare cells on a 160 um grid, so that every
-standard cell lies within 200 um of one (172.1 um at most). Each group holds
-a ``sg13g2_dfrbp_1`` on the core clock with its reset tied inactive, a NAND2,
-a NOR2, a MUX2, two inverters, two buffers and three tie cells, and every
-input is tied. The spare-cell map of the hand-off views lists every spare cell
+The layout holds 145 groups of spare cells on a 160 um grid, so that every
+standard cell lies within 200 um of one (177.2 um on the final database, and the same over the 142 groups that the permit force leaves whole at most from a group
+that is left whole). Each group holds a ``sg13g2_dfrbp_1`` on the core clock
+with its reset tied inactive, a NAND2, a NOR2, a MUX2, two inverters, two
+buffers and three tie cells, and every input is tied. The spare flops stay on
+the core clock tree, so that a change can use one without adding a sink to
+the tree. The spare-cell map of the hand-off views lists every spare cell
 with its group, role, instance, cell, place and orientation, and in its last
 column (``used_by``) the change that uses it, empty for a free cell. The roles
 are ``flop``, ``nand``, ``nor``, ``mux``, ``inv_0``, ``inv_1``, ``buf_0``,
@@ -686,53 +693,26 @@ these steps.
    logic of the two permits in separate groups, so that they share no gate.
 4. Route again only the touched nets, and make the GDS from the new database
    by the same merge, seal ring and fill as the frozen one.
-5. Compare every base layer with release 1.0's GDS by XOR, and run the
-   change's own sign-off configuration, whose frozen table keeps the ports,
-   pins, outline, placement, clock tree and every layer below Metal1.
+5. Compare every base layer with the frozen GDS by XOR, and run the change's
+   own sign-off configuration, whose frozen table keeps the ports, pins,
+   outline, placement, clock tree and every layer below Metal1.
 
-Two changes follow these steps (Outwash-BLM specification, Metal-only ECO).
-Release 1.1 is release 1.0's final database with the fix of the test-mode
-exit, which ``make`` builds after rebuilding release 1.0 (``make base``). The
-permit force adds CONTROL[2], which forces both permits low, on top of release
-1.1, and ``make eco-layout`` builds it.
+Release 2.0's final database is frozen at release, and one change follows
+these steps on it: the permit force, which adds CONTROL[2] to force both
+permits low, built by ``make eco-layout``. Its cells and groups are given in
+the Outwash-BLM specification (Metal-only ECO, Permit force) and in the ECO's
+spare-cell map. The groups of the east column are the only ones within reach
+of some cells along the core's east edge, so a change leaves them whole, and
+the permit force takes groups of the next column.
 
-.. list-table::
-   :header-rows: 1
+The permit force routes 18 nets again, leaves every base layer
+identical to release 2.0's GDS (21 base layers identical, no cell added, removed, moved or resized), and its sign-off finds no cell
+added, removed, moved or resized. A further change must leave the used cells
+alone, which the map marks, and take free groups that keep every cell within
+reach.
 
-   * - Change
-     - Spare cells
-     - Group
-     - Use
-   * - test-mode exit
-     - ``nor``, ``mux``
-     - ``spare_9_6``, 128 um from the SPI bit counter's reset multiplexer
-     - the counter's reset in test mode, from ``rst_n``, the scan enable and
-       the frame reset's functional arm
-   * - permit force
-     - ``flop`` (``sg13g2_dfrbp_1``), ``mux``
-     - ``spare_7_6``, nearest to CONTROL
-     - the CONTROL[2] register and its hold multiplexer, selected by the
-       write strobe of CONTROL
-   * - permit force
-     - ``buf_1`` (``sg13g2_buf_2``), ``mux``
-     - ``spare_10_10``
-     - next state of ``permit_a`` forced to 0
-   * - permit force
-     - ``buf_1`` (``sg13g2_buf_2``), ``mux``
-     - ``spare_9_10``
-     - next state of ``permit_b`` forced to 0
-
-The groups of the east column (``spare_*_11``) are the only ones within reach
-of some cells along the core's east edge, so a change leaves them whole. The
-permit force therefore takes the next column, 322 and 345 um from the permit
-registers.
-
-The test-mode exit routes 7 nets again and the permit force 18. Each leaves
-every base layer identical to release 1.0's GDS, and each sign-off finds no
-cell added, removed, moved or resized. The PERMIT_FORCE register takes its
-reset from a leaf of the register file's reset tree, which then drives 8
-loads. A further change must leave the used cells alone, which the map marks,
-and take free groups that keep every cell within reach.
+In release 1.1 the test-mode exit was also a change of this kind, on release
+1.0's layout. From release 2.0 on it is part of the RTL of record.
 
 Errata
 ------
@@ -747,15 +727,15 @@ Errata
      - 1.0 and 1.0.1 lose the frame unless ``spi_cs_n`` stays high for 100 ns
        after ``test_mode`` falls and ``clk`` makes five edges before the
        frame's request
-     - fixed in 1.1 by a metal-only change on the 1.0 layout (Outwash-BLM
-       specification, SPI and register file and Metal-only ECO). In test mode
-       ``spi_cs_n`` now changes within 10 ns after a falling edge of ``clk``.
+     - fixed in 1.1 by a metal-only change on the 1.0 layout, and in the RTL
+       of record from 2.0 on (Outwash-BLM specification, SPI and register
+       file). In test mode ``spi_cs_n`` now changes within 10 ns after a
+       falling edge of ``clk``.
 
 Known limitations
 -----------------
 
-The design is not signed off. The items below stand as of release 1.1 (run
-record Release 1.1). Each is a pending item of the sign-off or a miss that the
+The items below stand as of release 2.0 (run record Release 2.0). Each is a pending item of the sign-off or a miss that the
 project's records list, and each row can be removed or changed on its own.
 
 .. list-table::
@@ -764,21 +744,23 @@ project's records list, and each row can be removed or changed on its own.
    * - Item
      - State
      - Recorded in
-   * - mutant score, design and ECO
-     - 25 of 30 mutants caught over all modules against at least 26, and 20 of
-       20 in control logic. The sign-off's proofs stop at a fixed CPU limit
+   * - mutant score of the design (the ECO's patched testbench catches 26 of
+       30 and passes)
+     - 25 of 30 caught over all modules against at least 26, and 20 of 20 in control logic, on release 2.0's draw (pending, tool row); three of its five survivors rest on arguments (slot_on_q without its reset and the two test-mode reset bypasses) and two stay undecided in the proofs that stand in (the DRAIN decode and a staged bound's enable term). The sign-off's proofs stop at a fixed CPU limit
        that its patience setting does not raise, so survivors that change no
-       output are not replaced. ``make mutant-proofs`` proves two of the five
-       equal to the design (the slot timer's DRAIN decode, the scan-out gate
-       input tied low in the RTL) and leaves a cascade bound enable
-       undecided. The test-mode reset bypasses of the ``fe_a`` and SPI domains
-       change no pin.
-     - pending in the sign-off of the design and of the ECO, as a row of the
-       tool's
+       output are not replaced. ``make mutant-proofs`` stands in with proofs
+       of its own (Outwash-BLM specification, Verification).
+     - pending in the sign-off of the design, as a row of the tool's
    * - extra DRC rules
      - The kit's extra DRC rules are left out of the sign-off runs, as its
-       release bars leave them out for a block of over 10,000 cells.
-     - the project's status, Open items
+       release bars leave them out for a block of over 10,000 cells. They
+       run twice in a configuration of their own, on the first routed and
+       filled GDS and on the GDS to be frozen. On release 1.1's GDS they found
+       ``Slt.c`` on the ten supply feeds (fixed at the cause, the feeds are
+       now fingers of at most 30 um); on the first GDS of the new layout the
+       machine's memory limit stopped them; the state of the run on the
+       frozen GDS is in the run record
+     - run record Release 2.0
    * - RTL simulation from a random state
      - The lane's port assertions are evaluated at every clock edge while
        reset is high, so an RTL simulation that starts from random register
@@ -786,14 +768,11 @@ project's records list, and each row can be removed or changed on its own.
        project asserts reset first.
      - the project's status, Open items
    * - ECO wiring
-     - The sign-off counts 21 nets whose wiring differs from the frozen
-       layout. The ECO routes 18 again (``make eco-nets``). The other three
-       (``_04471_``, ``clknet_leaf_71_clock_tap_ne_net`` and
-       ``u_core.u_fifo_b.pop_count_q[1]``) keep their connections, and the
-       router moved two or three of their points within 6 um of spare group
-       7_6 to make room for the new wires. The clock check on the ECO layout
-       passes with the same figures as on the frozen one.
-     - run record Release
+     - The sign-off counts every net whose wiring differs from the frozen
+       layout, and ``make eco-nets`` lists them: those that the ECO
+       reconnected and neighbours that the router moved to make room, which
+       keep their connections. The ECO routes 18 nets again.
+     - run record Release 2.0
    * - scan test time
      - The chains hold 5,008 and 4,963 flops against the 4,000 planned, so one
        load takes 250 us at 20 MHz. The two scan pads fix the chain count,
@@ -804,8 +783,9 @@ project's records list, and each row can be removed or changed on its own.
        threshold and cascade memories, which only the coincidence of the
        heaviest draw wakes, at 0.1 mW, since it takes a memory's access power
        from the state of its pins over the time analysed. The highest 1 us
-       slice, analysed apart, gives 75.9 mW against 59.2 mW over the window,
-       and the core supply is to be planned for it.
+       slice, analysed apart, gives 61.83 mW against
+       39.91 mW over the window, and the core supply is to be
+       planned for it.
      - Outwash-BLM specification, Heaviest draw
 
 Hand-off views
@@ -838,12 +818,10 @@ Hand-off views
      - ``outwash_blm_spares.csv``
    * - scan shift and memory BIST simulations on the final netlist
      - ``outwash_blm_scan.txt``, ``outwash_blm_bist.txt``
-   * - base-layer XOR result against release 1.0's GDS
-     - ``outwash_blm_xor.txt``
 
 ``make eco-layout`` writes the permit-force ECO's GDS, both netlists and its
 spare-cell map into ``build/views/eco`` under the same names, and ``make
-eco-signoff`` adds its base-layer XOR result against release 1.0's GDS
+eco-signoff`` adds its base-layer XOR result against release 2.0's GDS
 (``outwash_blm_xor.txt``).
 ``make views-checksums`` prints the size and SHA-256 of every built view. The
 GDS is written without time stamps, so every view, the GDS included, repeats
@@ -855,7 +833,7 @@ spare-cell map under ``views/eco/``, as they are built. Each starts with a comme
 its generator, the commit of the last change to the layout's sources and the
 record of the run that made the layout, for example::
 
-   # outwash_blm.lef: generated by flow/views.tcl from commit bc989ac, run 10-release-1.1
+   # outwash_blm.lef: generated by flow/views.tcl from commit f1acdf1, run 11-release-2.0
 
 The sign-off fails where a committed view differs from the one just built
 (timing models by more than 1 %), so a change to the layout needs its views

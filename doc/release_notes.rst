@@ -1,6 +1,180 @@
 Outwash-BLM release notes
 =========================
 
+Release 2.0
+-----------
+
+Release 2.0 cuts the power at the heaviest draw by clock gating and operand
+isolation in the RTL of record and a cheaper clock tree in the flow, on a new
+layout of the same pinout, with the function and the testbench unchanged.
+The permit force is the one metal-only ECO, on release 2.0's frozen database.
+
+The figures of this release come from the release run (run record Release
+2.0) of commit 7914d60: ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+checkout with the locked limits beside it, ``signoff run --release`` on the
+design and on the ECO in the same build, then ``make power-report``, ``make
+power-peak``, ``make path-report``, ``make clock-insertion``, ``make
+pad-list`` and ``make workload-events`` on the design, the power reports on
+the ECO, and ``make eco-paths``. The commits after it change documents, the
+census's class of the quadrant balance cells, the names of the open-tool
+proof's test cases and the records, none of which the layout or the sign-off
+run reads. The release is **not signed off**.
+
+Changes
+~~~~~~~
+
+- RTL: 100 more clock gates, 272 in all: one a FIFO storage word, the FIFOs'
+  read pointers and pop counts, the lane's memory read registers, BIST, the
+  register file's status, trip and cycle_high, the slot timer, the threshold
+  reload, the long window, the cascade and the range merge, and the compare
+  unit's flags; idle cascade items and compare levels are isolated. Every
+  gate is built like the existing ones, with the test enable; a gate whose
+  enable is narrower than the old load condition carries an assertion.
+- Clock tree: built without ``sg13g2_buf_16`` (the builder sized four leaves
+  in five with it), roots of ``sg13g2_buf_8``, memory clock chains of
+  ``sg13g2_buf_4``, and the four quadrants' trees balanced at their taps.
+- Outline: a core of 1958.88 x 1961.82 um in a die of 2722 um square (from
+  2749 um), shrunk to hold 52 % with the smaller cells; every pad on its edge
+  in its order, the bond pads at new pitches (integration notes, Supplies and
+  pads). A die-area goal of 7,409,284 um2 stands beside the specification's
+  ceiling.
+- Layout: the first repair after global routing keeps 30 % of each
+  capacitance limit in hand; the supply feeds from the pads are cut into
+  fingers of at most 30 um, which the kit's extra rules ask for; no scan
+  segment ends on a synchronizer's first stage.
+- The test-mode exit of release 1.1 is laid out with the RTL; release 1.1 is
+  rebuilt from its own commit (943b643).
+- Checks: ``make gate-equiv``, ``make gate-equiv-open``, ``make
+  gate-wrong-enable`` with its self-test and ``make gate-cosim`` (in ``make
+  test``); ``make power-estimate``; ``make extra-drc`` and ``make
+  eco-extra-drc``.
+- Design review: P1 to P5 and G1 to G11.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 2.0
+     - Permit-force ECO on it
+   * - ``make signoff SIGNOFF_FLAGS=--record``
+     - SIGNOFF OPEN, 29 passed; open: mutants
+     - **SIGNOFF PASS**, 30 passed
+   * - ``signoff run --release``
+     - SIGNOFF FAIL, 30 passed; failed: mutants
+     - **SIGNOFF PASS**, 31 passed
+
+Both databases: power goal met (39.91 mW against 53.3 mW), die-area goal met,
+setup +0.334 and +0.325 ns, hold +0.084 ns, DRC 0, LVS passed, bench 18 of 18,
+coverage 99.1 % of lines and 98.7 % of branches, gatesim 24 of 24. Mutants:
+25 of 30 on the design (20 of 20 in control logic, the tool row of
+``signoff/pending``); the ECO's patched testbench catches 26 of 30, which
+passes. The ECO's frozen table and cell goals passed (no cell added, removed,
+moved or resized; every base layer identical to release 2.0's). The project's
+scan, BIST, four-state reset, permit, utilization, decap, spare, TopMetal2 and
+clock checks pass on both, and ``make equiv-final`` proves release 2.0's
+netlist equal to the RTL with ``test_mode`` free.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Over the workload's window, 955.199 to 965.178 us, the sign-off gives
+39.91 mW on both databases, 32.6 % below release 1.1's 59.21 mW, and a drop of
+0.287 % (3.44 mV, VSS). Over the highest 1 us slice, 960.199 to 961.199 us
+(``make power-peak``), it gives 61.83 mW on release 2.0 and 61.84 mW on the
+ECO, against 75.86 mW, and a drop of 0.383 % (4.6 mV, VSS), 0.48 % at 1.25
+times that power, against 2 %. The project's own report gives 39.49 mW over
+the window and 60.85 mW over that slice. The integration notes carry the
+supply figures.
+
+Views
+~~~~~
+
+Built by the release run; a build of f1acdf1 gave the same SHA-256 for the
+GDS, and the small views equal the committed ones under ``views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Bytes
+     - SHA-256
+   * - ``eco/outwash_blm.gds``
+     - 125,904,850
+     - ``01e0578b7642beb83326384e19f4d239695da7a17241d8e27825017422698053``
+   * - ``eco/outwash_blm.v``
+     - 8,242,549
+     - ``8dc6d16a996410d864f3234d8bfe9a11a1e081645ead7327a26989d58cef9f36``
+   * - ``eco/outwash_blm_lvs.v``
+     - 16,765,204
+     - ``c647d569c9778625629bc9c7d09925f2223f12448a74a34cfcca16db99c24bdc``
+   * - ``eco/outwash_blm_spares.csv``
+     - 105,506
+     - ``5f0f0a3a131086564650d5ae04aff1be05c15889f02c766f221cddd48f5a47f1``
+   * - ``eco/outwash_blm_xor.txt``
+     - 516
+     - ``af8ad3eddae8416629f6192f79b3b8cc2230ff0b0e5d69f05d35ff359f5ffaaa``
+   * - ``outwash_blm.gds``
+     - 125,895,426
+     - ``8b4b775dc7e96ef606106c8bd30ad7c5c915e32bcc20a7444e1e5d938f79d9d6``
+   * - ``outwash_blm.lef``
+     - 29,180
+     - ``886a548ccc6b9c28d49b543ac53e351a6f3de132890387d9e28d06822398f3c0``
+   * - ``outwash_blm.v``
+     - 8,242,213
+     - ``86fb09d3ddeb94035cd3137e9a0e9995baa2875c92229eaf55253dec5e2e7f2a``
+   * - ``outwash_blm_bist.sdc``
+     - 28,006
+     - ``8ac3e8d87bd794f4380c0e8309ea731d135803ad8a922aee1a6efbe7f80d358d``
+   * - ``outwash_blm_bist.txt``
+     - 202
+     - ``309d290eaa188b6a9a5e7c7c59b935b17621799df59f5d98b27f85f57517df62``
+   * - ``outwash_blm_fast.lib``
+     - 243,559
+     - ``ef222b56f6ea01c3c261db6a4eb703a6263a97b0cb3b4d0e33f9e0e3ca2ad14d``
+   * - ``outwash_blm_fast.spef``
+     - 75,617,992
+     - ``0dc09f4bb50a6ca95155cc972b29cdf193ca9ffcf444f5bcc113de63c6c3ea11``
+   * - ``outwash_blm_func.sdc``
+     - 28,006
+     - ``a45669a60c92c48ca7c82a6b92cc532152b6f0d989ee624c6f912ab59ceb2b5c``
+   * - ``outwash_blm_lvs.v``
+     - 16,764,868
+     - ``db8b1337709966f219ecd494c657c0a266c8b16f09abbae3b9e36357839d74f8``
+   * - ``outwash_blm_scan.sdc``
+     - 18,596
+     - ``9dab36d5b312ac998c3ef12181013cde497514752574ed3068d8acee976870b2``
+   * - ``outwash_blm_scan.txt``
+     - 432
+     - ``e4c42ef4a5573c7e37e159e9ac085f40264a32e1332fea1d6e339e4da6db9651``
+   * - ``outwash_blm_slow.lib``
+     - 245,258
+     - ``9aa43c440b45764b044103535abf58d6a69bf637060bf355e578b06b7d124bb5``
+   * - ``outwash_blm_slow.spef``
+     - 75,618,007
+     - ``6066889b540e1009f34ea9bbdc957e9962dc3b99a141fc952baa821cea278d29``
+   * - ``outwash_blm_spares.csv``
+     - 105,434
+     - ``7343a0377102cf957b33fbfa59d589eb179fc916a964dfdfd2c56cde9787729c``
+   * - ``outwash_blm_typ.lib``
+     - 243,594
+     - ``6016909437725650ec248075153b9d5e27d975860eb247a6a417d53e0b754fbf``
+   * - ``outwash_blm_typ.spef``
+     - 75,617,995
+     - ``41d60719bbd7ebd6d812fbc67ed2c52ef6a7516e587873e540496f7397346d4a``
+
+Open items
+~~~~~~~~~~
+
+- Mutants (tool row): see the README.
+- The sign-off's equivalence holds ``test_mode`` at 0; ``make equiv-final``
+  stands in with it free.
+- The kit's extra DRC rules: on the frozen GDS they ran before the ECO; on
+  the ECO's GDS they were stopped for memory (stated reason in the run
+  record).
+
 Release 1.1
 -----------
 

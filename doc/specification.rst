@@ -356,8 +356,9 @@ made a read request that the register file answered, and left the counter at
 48 and was ignored. After a ``rst_n`` pulse in test mode with no fall of
 ``spi_cs_n`` since, the reset hold cleared the request toggle as ``test_mode``
 fell, while the register file kept the answered one, so that a frame shifted
-with ``clk`` stopped only cancelled the difference. Release 1.1 mends this with
-spare cells (Metal-only ECO).
+with ``clk`` stopped only cancelled the difference. Release 1.1 mended this
+with spare cells on release 1.0's layout. From release 2.0 on the fix is part
+of the RTL of record and is laid out with the rest of the design.
 
 Alignment and FIFO depth
 ------------------------
@@ -393,13 +394,13 @@ Clocks, resets and modes
    * - ``clk``
      - 8.316 ns (50 ns in ``scan``)
      - pad at the north-east corner
-     - 8,725 flops and latches, the spare flops included, and all ten
-       memories
+     - the core's flops and latches, most of them behind a clock gate, the
+       145 spare flops and all ten memories
    * - ``fe_a_clk``, ``fe_b_clk``
      - 24.95 ns
      - pads at the middle of the west and south edges
-     - capture registers (both edges), FIFO write side and reset
-       synchronizer, 655 flops each
+     - capture registers (both edges), FIFO write side, its storage words
+       behind one clock gate each, and reset synchronizer
    * - ``spi_sclk``
      - 100 ns
      - north pad
@@ -416,7 +417,7 @@ domain for each FIFO read side. The forwarded-clock and read-side
 synchronizers of a group also take CONTROL.FE_RESET_x as an asynchronous
 reset, so one group can be reset alone in both domains. Clock gates are open
 while the core is in reset, so gated registers also take their reset value at
-a clock edge. The SPI domain leaves reset at the falling edge of ``spi_cs_n``
+a clock edge (Clock gates). The SPI domain leaves reset at the falling edge of ``spi_cs_n``
 through a reset-hold flop that ``rst_n`` sets, so it never leaves reset on an
 ``spi_sclk`` edge. Its release rides on the ``spi_cs_n`` input budget.
 
@@ -446,9 +447,7 @@ through a reset-hold flop that ``rst_n`` sets, so it never leaves reset on an
    * - ``spi_cs_n``, the reset hold and the scan enable to the SPI bit
        counter, in test mode
      - asynchronous clear of the counter; ``spi_cs_n`` changes, and the reset
-       hold clears, within 10 ns after a falling edge of ``clk``, and the scan
-       enable comes from a leaf of its tree that feeds the SPI flops' scan
-       enables, behind their hold repair
+       hold clears, within 10 ns after a falling edge of ``clk``
    * - ``rst_n``, CONTROL.FE_RESET_x
      - asynchronous assertion, release through ``blm_reset_sync``
 
@@ -489,6 +488,107 @@ blocked in test mode. The SPI target takes frames in test mode only while
 within 10 ns after a falling edge of ``clk``, as it changes after a falling
 edge of ``spi_sclk`` in operation. The ``scan`` constraints give it that input
 delay, and the reset hold's clock that waveform.
+
+Clock gates
+-----------
+
+Every clock gate is a ``blm_clock_gate``, a kept ``sg13g2_slgcp_1``, whose
+test input takes the test enable (``scan_en`` and ``test_mode``). A gate
+stands in place of the hold multiplexer of the registers behind it. Its
+enable is their load condition, or a narrower condition under which they never
+need a new value. A narrower enable is either proved at its unit's ports
+from reset (Verification) or carries an immediate assertion in the RTL, on the
+ungated clock, that the registers hold their next value whenever the gate is
+closed. Release 1.1 had 172 gates, among them those of the threshold
+cache, the cascade's staged bounds and remainders, the short-window delay
+lines and the window sums. Release 2.0 adds 100, for 272 in all.
+
+The units of the core take ``gate_open``, the test enable or the core reset,
+at the test input of their gates, so every gate is open while the core is in
+reset and a gated register takes its reset value at a clock edge.
+``gate_open`` belongs to the core clock's domain and must not reach a gate on
+a forwarded clock. Each FIFO therefore takes the test enable itself and opens
+each of its gates while the reset of the registers behind it is asserted
+(``wr_rst_n``, ``rd_rst_n`` or ``count_rst_n`` low).
+
+Where a gate has replaced a hold multiplexer, the clock edge that meets the
+release of such a reset is a load edge: a register behind a gate that is still
+open from the reset takes its D input there, and a counter steps. Every
+release comes from a synchronizer one edge earlier, so static timing's removal
+and recovery checks keep it off the edge, in operation and, from ``rst_n``, in
+test mode (design review G7 and G8).
+
+.. list-table:: Clock gates added in release 2.0
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+     - Registers
+     - Enable
+   * - ``blm_async_fifo`` (x2)
+     - 16 + 2
+     - each storage word of 37 bits, written once in sixteen cycles of the
+       forwarded clock; read pointer; popped-word count
+     - the write of that word; ``pop``; ``pop`` in run
+   * - ``blm_lane`` (x2)
+     - 3 + 2
+     - channel memory read data, one register a channel (``spare_q``);
+       cascade memory read data (``casc_q``); diagnostic read data
+       (``rdata_q``)
+     - the spare-phase read of that channel; the cascade read; a request
+       served at once, an answer, or a clear pass with an access pending
+   * - ``blm_mbist``, ``blm_mbist_stage`` (x4)
+     - 1 + 4
+     - state, wait count, element, address and command; each stage's
+       address
+     - BIST running or started; the stage's command enable (asserted)
+   * - ``blm_regfile``
+     - 8
+     - STATUS; TRIP, one gate a channel; high word of the cycle counter
+     - a write or a new event (asserted, since the bits are set-only);
+       the carry of the low word
+   * - ``blm_slot_timer``
+     - 3
+     - turn position; slot counter; clear pass
+     - run start or pop; counter load or pop; clear abort, start or running
+   * - ``blm_threshold`` (x2)
+     - 3
+     - reload data word; reload state; fill and load counters
+     - a fill or a read; ENERGY load or reload running; reload, fill or load
+       running (asserted)
+   * - ``blm_long_window`` (x2)
+     - 3
+     - oldest charge, one register a channel
+     - the capture of that channel
+   * - ``blm_cascade`` (x2)
+     - 8
+     - word, reached and limit registers that the items of stages 2 and 3
+       load; pop, block, late and end state; write-back count; engine state
+     - the item's valid bit; clear or the event that changes the state; the
+       write-back; clear, an abort, a slot start or an issue
+   * - ``blm_range_merge`` (x2)
+     - 1 + 3
+     - popped word and first-word flag; previous residue, one register a
+       channel
+     - ``pop``; clear, or the channel's delayed pop
+   * - ``blm_compare`` (x2)
+     - 1
+     - held cascaded-window states
+     - clear, a re-comparison write, or a comparison at a block end
+
+Registers without a clean enable are left ungated: the capture registers load
+at every edge, the window sums already sit behind their update gate, the
+compare unit's hit registers load in every cycle under traffic, and groups of
+fewer than 8 flops are not worth a gate. The cascade engine's state is the one
+smaller group with a gate (7 flops, opened in every slot), and its saving is
+small.
+
+Idle logic is also isolated. An idle cascade item holds its channel select at
+0 (``channel_2``, ``channel_3`` and ``channel_4`` are the channel and the
+item's valid bit), so the limit and data multiplexers, the 32- and 48-bit
+adders and the comparator behind them keep their inputs. The compare unit's
+nine level comparisons take their bound and sum only while a level ends
+(``level_end``). Their results are used only in those cycles.
 
 Scan chains
 -----------
@@ -559,23 +659,22 @@ Size
 
 The requirements planned about 32,000 placed cells. The short window's depth is
 8 (``SHORT_DEPTH`` in the RTL package), the low end of the accepted 8 to 16,
-because the first synthesis at 12 gave 43,067 cells. At depth 8 the netlist
-holds 39,397 cells: 39,318 standard cells, of which 9,972 are flops, the 69
-pads and the ten memories. The sign-off counts 39,373, since it leaves out the
-14 supply pads and the memories. The final database holds 51,887 standard
-cells other than fill and decap, 1.085 mm2. The three tables below are written
-by ``make census`` from the final DEF and the synthesized netlist.
+because the first synthesis at 12 gave 43,067 cells. The sign-off counts the
+netlist without the 14 supply pads and the memories. The three tables below
+are written by ``make census`` from the final DEF and the synthesized netlist
+of release 2.0 (run record Release 2.0).
 
 Every instance of the final database falls in exactly one class, which the
 census finds from the name that the flow gives it. Synthesized cells keep
 their netlist names. The tree builder names its buffers ``clkbuf_*``, the
-clock tree stage its trunk ``clock_trunk_*`` and ``clock_tap_*`` and the
+clock tree stage its trunk ``clock_trunk_*``, ``clock_tap_*`` and the
+quadrant balance cells ``clock_balance_*``, and the
 memory clock chains ``sram_clock_*``. Repair names hold buffers ``hold*``,
 its other buffers ``rebuffer*``, ``load_slew*``, ``max_cap*`` and
 ``fanout*``, and the gates that it maps anew ``remap*``. Spare groups are
 ``spare_*``. Placement gives every input that is tied to a constant a tie cell
-of its own beside it, 920 cells, most of them at memory pins. The kit has no
-well-tap or end-cap cells, so that class is empty.
+of its own beside it, most of them at memory pins. The kit has no well-tap or
+end-cap cells, so that class is empty.
 
 .. list-table:: Final database
    :header-rows: 1
@@ -584,11 +683,11 @@ well-tap or end-cap cells, so that class is empty.
      - Cells
      - Area (um2)
    * - synthesized gates
-     - 26,857
-     - 249,279
+     - 22,193
+     - 209,082
    * - flops with scan
-     - 9,971
-     - 633,501
+     - 9,970
+     - 633,295
    * - flops without scan
      - 1
      - 49
@@ -596,32 +695,32 @@ well-tap or end-cap cells, so that class is empty.
      - 4
      - 116
    * - clock gates
-     - 172
-     - 5,305
+     - 272
+     - 8,390
    * - clock trunk
-     - 13
-     - 590
+     - 23
+     - 1,043
    * - clock tree buffers
-     - 2,114
-     - 81,882
+     - 2,700
+     - 61,065
    * - memory clock buffers
-     - 99
-     - 2,335
+     - 113
+     - 1,640
    * - hold buffers
-     - 1,123
-     - 12,610
+     - 1,500
+     - 15,923
    * - repair buffers
-     - 7,790
-     - 61,446
+     - 8,052
+     - 62,063
    * - remapped gates
-     - 1,166
-     - 10,970
+     - 745
+     - 6,679
    * - spare cells
-     - 1,639
-     - 20,276
+     - 1,595
+     - 19,732
    * - tie cells
-     - 926
-     - 6,721
+     - 927
+     - 6,728
    * - antenna diodes
      - 12
      - 65
@@ -629,8 +728,8 @@ well-tap or end-cap cells, so that class is empty.
      - 0
      - 0
    * - **placed standard cells**
-     - **51,887**
-     - **1,085,145**
+     - **48,107**
+     - **1,025,871**
    * - pad cells
      - 69
      - 993,600
@@ -638,17 +737,17 @@ well-tap or end-cap cells, so that class is empty.
      - 69
      - 338,100
    * - pad ring fillers and corners
-     - 224
-     - 654,480
+     - 184
+     - 635,040
    * - memories
      - 10
      - 971,057
    * - decap
-     - 70,416
-     - 855,301
+     - 68,056
+     - 826,563
    * - fill
-     - 57,773
-     - 570,201
+     - 55,612
+     - 551,028
 
 .. list-table:: From the netlist to the final database
    :header-rows: 1
@@ -657,50 +756,50 @@ well-tap or end-cap cells, so that class is empty.
      - Cells
      - Area (um2)
    * - synthesized standard cells
-     - 39,318
-     - 763,862
+     - 34,078
+     - 719,420
    * - flops replaced by their scan twins
      - 0
-     - +144,960
+     - +144,834
    * - gates resized by repair
      - 0
-     - +34
-   * - removed by repair (1,423 buffers, 275 inverters, 617 gates)
-     - -2,315
-     - -20,708
+     - +622
+   * - removed by repair (850 buffers, 328 inverters, 462 gates)
+     - -1,640
+     - -14,047
    * - scan lockup latches added
      - +4
      - +116
    * - clock trunk added
-     - +13
-     - +590
+     - +23
+     - +1,043
    * - clock tree buffers added
-     - +2,114
-     - +81,882
+     - +2,700
+     - +61,065
    * - memory clock buffers added
-     - +99
-     - +2,335
+     - +113
+     - +1,640
    * - hold buffers added
-     - +1,123
-     - +12,610
+     - +1,500
+     - +15,923
    * - repair buffers added
-     - +7,790
-     - +61,446
+     - +8,052
+     - +62,063
    * - remapped gates added
-     - +1,166
-     - +10,970
+     - +745
+     - +6,679
    * - spare cells added
-     - +1,639
-     - +20,276
+     - +1,595
+     - +19,732
    * - tie cells added
-     - +924
-     - +6,706
+     - +925
+     - +6,713
    * - antenna diodes added
      - +12
      - +65
    * - **placed standard cells**
-     - **51,887**
-     - **1,085,145**
+     - **48,107**
+     - **1,025,871**
 
 A gate that synthesis left without a name is counted with the unit of the
 nearest named register or net that it feeds, and a gate that feeds only pads
@@ -715,85 +814,85 @@ or memories with the nearest unit that feeds it.
      - Other cells
      - Area (um2)
    * - range merge
-     - 4,261
+     - 4,078
      - 350
-     - 3,911
-     - 54,517
+     - 3,728
+     - 52,915
    * - short window
-     - 2,673
+     - 2,636
      - 1,104
-     - 1,569
-     - 69,145
+     - 1,532
+     - 68,918
    * - long window
-     - 2,623
+     - 2,255
      - 326
-     - 2,297
-     - 37,769
+     - 1,929
+     - 34,942
    * - cascade
-     - 10,740
-     - 2,495
-     - 8,245
-     - 199,016
+     - 9,718
+     - 2,494
+     - 7,224
+     - 190,046
    * - threshold
-     - 3,448
+     - 3,155
      - 2,492
-     - 956
-     - 131,959
+     - 663
+     - 129,623
    * - compare
-     - 4,555
+     - 4,794
      - 90
-     - 4,465
-     - 48,005
+     - 4,704
+     - 48,185
    * - lane ports and diagnostic reads
-     - 1,982
+     - 1,406
      - 348
-     - 1,634
-     - 32,060
+     - 1,058
+     - 27,214
    * - capture
      - 79
      - 76
      - 3
      - 3,741
    * - FIFOs
-     - 4,710
+     - 1,695
      - 1,340
-     - 3,370
-     - 94,062
+     - 355
+     - 69,883
    * - slot timer
-     - 555
+     - 494
      - 84
-     - 471
-     - 8,433
+     - 410
+     - 7,793
    * - register file
-     - 2,146
+     - 2,241
      - 641
-     - 1,505
-     - 45,712
+     - 1,600
+     - 46,748
    * - SPI
-     - 288
+     - 292
      - 82
-     - 206
-     - 5,804
+     - 210
+     - 5,841
    * - memory BIST
-     - 1,140
+     - 1,124
      - 500
-     - 640
-     - 30,701
+     - 624
+     - 30,696
    * - permit
-     - 90
+     - 83
      - 34
-     - 56
-     - 2,203
+     - 49
+     - 2,143
    * - resets, test clock muxes and gates
      - 28
      - 10
      - 18
      - 733
    * - **standard cells**
-     - **39,318**
-     - **9,972**
-     - **29,346**
-     - **763,862**
+     - **34,078**
+     - **9,971**
+     - **24,107**
+     - **719,420**
    * - memories
      - 10
      -
@@ -808,40 +907,45 @@ or memories with the nearest unit that feeds it.
 The plan set no count by unit. It gave the registers by clock, 6,000 to 7,500
 on ``clk`` with the cascade staging deciding, about 340 on each forwarded clock
 and 110 on ``spi_sclk``, and it allowed 15 to 20 % of the synthesized area for
-scan, the trees, hold buffers, repair and spares. The netlist alone holds
-7,318 standard cells more than the whole placed plan, and layout adds 12,569.
-Of the 9,972 synthesized flops, ``clk`` drives 8,577 and each forwarded clock
-657 or 656. The excess is made up as follows.
+scan, the trees, hold buffers, repair and spares. Release 1.1's netlist held
+39,318 standard cells, 7,318 more than the whole placed plan, and layout added
+12,569. Of its 9,972 flops, ``clk`` drove 8,577 and each forwarded clock 657
+or 656. The clock gates of release 2.0 take the place of hold multiplexers and
+add no register. The excess is made up as follows.
 
 - Cascade staging. To compare every level at its block end in the pipeline of
   the 256-slot window, each lane holds 27 staged bounds of 29 bits and a
   remainder of 48 bits for each channel, 1,854 flops in both lanes. The
-  cascade is the largest unit, 10,740 cells or 27 % of the netlist.
+  cascade is the largest unit.
 - Threshold cache. 36 thresholds of 32 bits a lane are 2,304 flops, loaded
   through clock gates.
 - FIFOs. Alignment needs 16 words (see Alignment and FIFO depth), so each FIFO
   holds 592 storage flops instead of 296, and its read multiplexer doubles.
-  The FIFOs take 4,710 cells.
 - Scan. Every flop but the SPI reset-hold flop is replaced by its scan twin,
-  which adds no cell but 0.145 mm2, 19 % of the synthesized area, and four
-  lockup latches.
-- Clock tree. The trunk, the trees below the taps and the memory clock chains
-  add 2,226 buffers and 0.085 mm2 (11 %).
-- Repair. Repair removed 2,315 synthesized buffers and gates and added 7,790
-  buffers, 1,166 remapped gates and 1,123 hold buffers, 0.064 mm2 (8 %) in
-  all. The spare groups add 1,639 cells (3 %) and the tie cells 924 (1 %).
+  which adds no cell but 0.145 mm2, 19 % of release 1.1's synthesized area,
+  and four lockup latches.
+- Clock tree. In release 1.1 the trunk, the trees below the taps and the
+  memory clock chains added 2,226 buffers and 0.085 mm2 (11 %). At the clock
+  tree stage on release 1.1's placement, trees built without
+  ``sg13g2_buf_16`` (Clock tree) took 49,762 um2 against 80,362 um2 (run
+  record Release 2.0).
+- Repair and spares. In release 1.1 repair removed 2,315 synthesized buffers
+  and gates and added 7,790 buffers, 1,166 remapped gates and 1,123 hold
+  buffers, 0.064 mm2 (8 %) in all, the spare groups 1,639 cells (3 %) and the
+  tie cells 924 (1 %).
 
-From the netlist to the final database the cells grow by 32 % and their area
-by 42 %, of which scan takes 19 points and the rest 23, against the 15 to 20 %
-planned for all of it. The outline was sized for these figures at RTL freeze
-(see Floorplan). No cell was added or removed to meet the planned count.
+In release 1.1 the cells grew by 32 % and their area by 42 % from the netlist
+to the final database, of which scan took 19 points and the rest 23, against
+the 15 to 20 % planned for all of it. The outline was sized for these figures
+at RTL freeze and shrunk for release 2.0 (see Floorplan). No cell was added or
+removed to meet the planned count.
 
 Floorplan
 ---------
 
-The RTL is frozen. At the freeze the outline was fixed from the run to the
-final database: a core of 1,986.72 x 1,988.28 um in a die of 2,749 um
-square, which the final database fills to 52.05 % (standard cells other than
+The RTL was frozen for release 1.0, and the outline was then fixed from the
+run to the final database: a core of 1,986.72 x 1,988.28 um in a die of 2,749
+um square, which that database filled to 52.05 % (standard cells other than
 fill and decap, plus the macros, over the core). The floorplan stage stops
 when a netlist's estimate leaves 52 % by more than one point. The estimate is
 
@@ -851,37 +955,48 @@ where ``cells`` is the standard-cell area of the synthesized netlist and
 ``scan`` the growth of every flop to its scan twin. The factor 1.19 stands for
 the clock, reset and scan-enable trees at the kit's fanout limit of 8, hold
 buffers, repair and spares, as measured from the synthesized to the routed
-design. From the freeze on, an RTL change needs a reason from a report, a
-review or a failing test.
+design. An RTL change needs a reason from a report, a review or a failing
+test.
+
+Release 2.0's clock gates and smaller clock tree took the final standard
+cells from 1.085 to 1.026 mm2, 50.55 % of release 1.1's core (run record
+Release 2.0). The core therefore shrinks in both directions by the same
+share, the square root of 50.55 / 52, and is rounded to whole sites and rows.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
-   * - standard cells of the netlist
-     - 0.764 mm2
-   * - scan growth
-     - 0.145 mm2
-   * - final cell estimate (x 1.19)
-     - 1.081 mm2
+     - Release 1.1
+     - Release 2.0
+   * - final standard cells
+     - 1.085 mm2
+     - 1.026 mm2
    * - macros
+     - 0.971 mm2
      - 0.971 mm2
    * - core, on the 0.48 um site and 3.78 um row
      - 1,986.72 x 1,988.28 um
+     - 1,958.88 x 1,961.82 um (4,081 sites, 519 rows)
    * - die
      - 2,749 um square
+     - 2,722 um square, 7,409,284 um2
    * - utilization on the final database
      - 52.05 %
+     - 51.96 %
 
-Each side of the die adds 70 um of seal ring, 70 um of bond pad, 180 um of pad
-cell and 60 um for the core ring and pad routing, 380 um in all. The first
+The die area stays within the specification's ceiling of 7,557,001.5 um2,
+and release 2.0's die of 2,722 um square is the sign-off's goal. Each side of
+the die adds 70 um of seal ring, 70 um of bond pad, 180 um of pad cell and
+60 um for the core ring and pad routing, 380 um in all, and the die side is the
+longer core side plus 760 um, rounded up to a whole micron. The first
 floorplan assumed 0.8 mm2 of final cells and a core of 1.85 mm. The netlist
 came out larger, and the outline grew with it. Each edge has a pad row of
-2,109 um between the corner cells. Its pads are spread evenly in the order
-above, with gaps of 24 um (west and south), 56 um (north) and 65 um (east),
-filled with I/O filler cells, so that no two pads abut. A 70 um bond pad sits
-outside every pad cell.
+2,082 um between the corner cells (2,109 um in release 1.1). Its pads are
+spread evenly in the order above, with gaps of 22 um (west and south), 55 um
+(north) and 64 um (east), filled with I/O filler cells, so that no two pads
+abut. Every pad keeps its edge and its place in the order. A 70 um bond pad
+sits outside every pad cell.
 
 .. list-table::
    :header-rows: 1
@@ -927,19 +1042,41 @@ The clock enters at the north-east corner. A placed trunk of
 centre and on to four taps, one at the centre of the sinks of each quadrant.
 Every branch has the same number of buffers, 13 in the whole trunk, and the
 trunk nets take a rule of double width and double spacing on Metal4 and
-Metal5. Below the
-taps the tree builder makes the trees, with at most 8 sinks a leaf and a slew
-target of 180 ps. The trees behind the clock gates and test muxes are built
-first, so that the gates hang high in their tap tree. The memory clock pins
-are taken off the tree and driven through short buffer chains sized to arrive
-0.15 ns before the median register, which helps the memory read paths. With
-placement parasitics, the built tree puts the registers at 2.55 to 2.90 ns
-from the pad at the slow corner, a skew of 0.35 ns. These are estimates before
-routing. On the final database, with the parasitics extracted for the
-hand-off views at each corner, the project's clock script (``check-clock``),
-which counts from the clock pad's core pin, measures an insertion of 2.55 ns
-and a skew of 0.44 ns at the slow corner, and 1.11 ns and 0.19 ns at the fast
-one, for the registers and memory clock pins of ``clk``.
+Metal5. Below the taps the tree builder makes the trees, with at most 8 sinks
+a leaf and a slew target of 180 ps. The trees behind the clock gates and test
+muxes are built first, so that the gates hang high in their tap tree.
+
+The trunk brings the four taps in at one time, but the quadrants' trees
+differ in depth and wire: with the smaller cells below, the median register of
+the south-east quadrant came 0.41 ns after the south-west's, and the skew from
+the pad reached 0.62 ns. Each earlier quadrant's tree therefore hangs behind
+a chain of trunk buffers at its tap (``clock_balance_*``), one for each stage
+by which its median register is early, until every median lies within 0.05 ns
+of the latest; the final database has ten such cells. The memory clock chains
+start at the taps, ahead of them.
+
+The tree builder sizes its cells by load from the whole library, whatever its
+buffer list holds. With ``sg13g2_buf_16`` free it drove four leaves in five
+with it (1,297 of 1,576 leaf drivers on release 1.1's placement), so that cell
+is barred while the trees are built and free again for the repairs after.
+The trees take ``sg13g2_buf_2``, ``sg13g2_buf_4`` and ``sg13g2_buf_8``, the
+root buffer of each tree is ``sg13g2_buf_8``, and clusters are driven by
+``sg13g2_buf_4`` where it serves. A tree of ``sg13g2_buf_4`` alone gave a
+skew of 0.62 ns at the clock tree stage, and larger clusters (100 um) gave more
+buffers, not fewer, so neither was taken.
+
+The memory clock pins are taken off the tree and driven through short chains
+of ``sg13g2_buf_4``, sized to arrive 0.15 ns before the median register,
+which helps the memory read paths. On release 1.1's placement the chains of
+``sg13g2_buf_8`` held 106 buffers, and those of ``sg13g2_buf_4`` hold 74 with
+the same lead. With placement parasitics on release 1.1's placement, the
+built tree gave a skew of 0.37 ns at the slow corner (run record Release 2.0).
+These are estimates before routing. On the final database, with the
+parasitics extracted for the hand-off views at each corner, the project's
+clock script (``check-clock``), which counts from the clock pad's core pin,
+measures an insertion of 2.95 ns and a skew of 0.30 ns at the slow corner, and 1.27 ns and 0.14 ns at the fast one for the registers and memory clock pins of
+``clk``. Release 1.1 read an insertion of 2.55 ns and a skew of 0.44 ns at the
+slow corner, and 1.11 ns and 0.19 ns at the fast one.
 
 Power grid
 ----------
@@ -1029,40 +1166,163 @@ from its frame on, the 0.8 us of the coincidence and 4 us of the stream after
 it, so a shift of the events by a few slots leaves them inside. Its length is
 that of the slices from which the window of release 1.0 was taken, so the
 figures compare. The coincidence itself lasts 0.8 us, about 95 cycles, and
-draws about 17 mW more than the stream, 11 nC over its length. To hold that
-within the static drop the core would need microfarads of decoupling, far more
-than a core of 4 mm2 holds, so the burst's current also comes through the pads,
-and its drop is close to the static drop of its own slice. The sign-off
-therefore also runs power and IR drop over the highest 1 us slice of the
-window (``make power-peak``), and that figure is the one to hold against the
-target.
+drew about 17 mW more than the stream in release 1.1, 11 nC over its length.
+To hold that within the static drop the core would need microfarads of
+decoupling, far more than a core of 4 mm2 holds, so the burst's current also
+comes through the pads, and its drop is close to the static drop of its own
+slice. The sign-off therefore also runs power and IR drop over the highest
+1 us slice of the window (``make power-peak``), and the supply is planned from
+that slice.
 
-On the final database the sign-off gives 59.2 mW over the window and 0.363 %
-(4.4 mV) of drop, with the supply pads as the only sources. Over the highest
-1 us slice, 960.2 to 961.2 us, it gives 75.9 mW and 0.441 % (5.3 mV). At 1.25
-times that power the drop scales to 0.55 %, against the target of 2 %.
+The power analysis takes a memory's access power from the state of its pins
+over the time analysed. Over the window it counts the threshold and cascade
+memories, which only the coincidence wakes, at about 0.1 mW, against about
+14 mW in their own 1 us slice, so a change to the memories' clocks moves the
+window's figure and leaves the slice as it was. Release 2.0's goal is the
+window's figure, at most 53.3 mW, 10 % below release 1.1's 59.21 mW, on the
+final database and on the permit-force ECO's. The highest 1 us slice is
+reported beside it with its own change, and it must not rise above release
+1.1's 75.86 mW.
+
+.. list-table:: Sign-off power and static IR drop at the heaviest draw
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run record Release 1.1)
+     - Release 2.0 (run record Release 2.0)
+   * - power over the 10 us window
+     - 59.21 mW
+     - 39.91 mW
+   * - static IR drop over the window, pads as the only sources
+     - 0.363 % (4.4 mV)
+     - 0.287 % (3.4 mV)
+   * - power over the highest 1 us slice
+     - 75.86 mW (960.2 to 961.2 us)
+     - 61.83 mW (960.2 to 961.2 us)
+   * - static IR drop over that slice
+     - 0.441 % (5.3 mV)
+     - 0.383 % (4.6 mV)
+
+At 1.25 times release 1.1's highest slice, 94 mW, the drop scaled to 0.55 %
+against the limit of 2 % (Power grid), and the design used 63 % of the grid's
+design value of 150 mW. Release 2.0's highest slice is lower, so that margin
+grows: at 1.25 times 61.83 mW the drop scales to 0.48 %.
+
+The savings were judged before routing with ``make power-estimate``, which
+runs the workload on the netlist of the clock tree stage with placement
+parasitics at the typical corner (``ESTIMATE_DB`` names another stage's
+database). The figures below are such estimates over the power window, each
+on release 1.1's core and placement, one change after another. On release
+1.1 the estimate read 58.97 mW, where its routed database gave 58.89 mW in the
+power report and 59.21 mW at sign-off.
+
+.. list-table:: Estimates at the clock tree stage over the power window (run record Release 2.0)
+   :header-rows: 1
+
+   * - Change
+     - Estimate (mW)
+   * - release 1.1: its RTL, flow and core
+     - 58.97
+   * - trees built without ``sg13g2_buf_16``
+     - 57.55
+   * - memory clock chains of ``sg13g2_buf_4``
+     - 56.90
+   * - release 2.0's clock gates and operand isolation
+     - 39.24
+
+.. list-table:: Estimates by class, release 1.1 and release 2.0 (run record Release 2.0)
+   :header-rows: 1
+
+   * - Class
+     - Release 1.1 (mW)
+     - Release 2.0 (mW)
+   * - flops
+     - 20.04
+     - 10.52
+   * - synthesized gates
+     - 8.07
+     - 3.85
+   * - clock tree buffers
+     - 10.51
+     - 6.65
+   * - repair buffers
+     - 3.98
+     - 2.35
+   * - memory clock buffers
+     - 1.22
+     - 0.55
+   * - clock gates
+     - 0.39
+     - 0.64
+   * - memories
+     - 12.53
+     - 12.53
+
+The memories draw the same, since they are accessed in the same cycles. Of the
+units the cascade falls most, from 9.18 to 2.54 mW. The spare flops stay on
+the core clock, so that a metal-only ECO can use them without adding a sink to
+the tree, and their power is not part of the saving. The saving of each change
+on the final database is given in the run record Release 2.0.
 
 ``make power-report`` repeats the power analysis at the typical corner with
 the sign-off's parasitics and the activity of the same run on the final
 netlist, in 10 us slices over the whole run and 1 us slices over the window.
-It gives 58.9 mW over the window and 75.2 mW in the highest 1 us slice, where the memories rise from 11.9 to 26.1 mW as the threshold memories
-read 18 words and the cascade memories serve the write-back and both staging
-passes. In every other 1 us slice of the window the chip draws 58.1 to
-58.5 mW. The slices are analysed apart, and the analysis takes a memory's
-access power from the state of its pins over the time analysed, so ten 1 us
-slices do not average to the window: they give 60.0 mW against 58.9 mW. Over
-the whole window the threshold and cascade memories read 0.10 mW, against
-about 14 mW in their own 1 us slice. This is a further reason to hold the
-highest slice, and not the window, against the target.
+On release 2.0's final database it gives the groups below.
 
-The clock network is the tree with its trunk and memory clock chains
-(12.3 mW in the window) and the 172 clock gates. The six channel memories,
-accessed in every cycle, draw 2.1 mW each. Of the logic the cascade draws most
-(9.6 mW), then the range merge (4.1 mW), the comparison (4.0 mW) and the
-short window (3.8 mW). The spare groups draw 0.9 mW through their clocked
-flops.
+.. list-table:: Power in the sign-off window, 955.2 to 965.2 us (mW)
+   :header-rows: 1
 
-.. list-table:: Workload power in the sign-off window, 955.2 to 965.2 us (power report)
+   * - Group
+     - Internal
+     - Switching
+     - Leakage
+     - Total
+     - Share (%)
+   * - registers
+     - 10.78
+     - 0.58
+     - 0.01
+     - 11.36
+     - 28.8
+   * - combinational logic
+     - 1.76
+     - 4.61
+     - 0.00
+     - 6.38
+     - 16.2
+   * - clock network
+     - 5.22
+     - 3.82
+     - 0.05
+     - 9.10
+     - 23.0
+   * - memories
+     - 12.52
+     - 0.00
+     - 0.00
+     - 12.53
+     - 31.7
+   * - pads
+     - 0.05
+     - 0.08
+     - 0.00
+     - 0.13
+     - 0.3
+   * - **total**
+     - **30.33**
+     - **9.09**
+     - **0.07**
+     - **39.49**
+     - **100.0**
+
+
+The slices are analysed apart, so ten 1 us slices do not average to the
+window. On release 1.1 the report gave 58.9 mW over the window and 75.2 mW in
+the highest 1 us slice, where the memories rose from 11.9 to 26.1 mW as the
+threshold memories read 18 words and the cascade memories served the
+write-back and both staging passes, and its ten 1 us slices gave 60.0 mW.
+
+.. list-table:: Release 1.1's workload power in the sign-off window, 955.2 to 965.2 us (power report)
    :header-rows: 1
 
    * - Group
@@ -1087,12 +1347,16 @@ flops.
      - **58.9**
      - **75.2**
 
-In slices of the whole run the power is 23 to 26 mW while the chip is
-configured over SPI with the lanes stopped (three slices of 310 us), and 54.6
-to 59.6 mW in 10 us slices while the lanes run; the highest of these, 960 to
-970 us, holds the coincidence. Over the whole run the average is 26.5 mW, the figure of the first full sign-off,
-whose configuration set no window. At 1.25 times the highest 1 us slice,
-94 mW, the design uses 63 % of the grid's design value of 150 mW.
+In release 1.1 the clock network, the tree with its trunk and memory clock
+chains and the 172 clock gates, drew 12.7 mW in the window. The six channel
+memories, accessed in every cycle, draw 2.1 mW each. Of the logic the cascade
+drew most (9.6 mW), then the range merge (4.1 mW), the comparison (4.0 mW) and
+the short window (3.8 mW). The spare groups drew 0.9 mW through their clocked
+flops. In slices of the whole run release 1.1 drew 23 to 26 mW while the chip
+was configured over SPI with the lanes stopped (three slices of 310 us), and
+54.6 to 59.6 mW in 10 us slices while the lanes ran. The average over the
+whole run, 26.5 mW, was the figure of the first full sign-off, whose
+configuration set no window.
 
 The TopMetal2 straps stay below 5 um, so the kit's rule TM2.bR, 5 um between
 TopMetal2 lines wider than 5 um that run side by side for over 50 um, applies
@@ -1107,10 +1371,9 @@ within 200 um of one with 40 um to spare for legalization. A grid point over a
 macro or halo moves its group to the nearest row, and a cell still out of reach
 gets a group of its own. Each group holds a ``sg13g2_dfrbp_1`` on the core
 clock, a NAND2, a NOR2, a MUX2, two inverters, two buffers and three tie
-cells, with all inputs tied. The final placement has 149 groups, and the
-farthest standard cell lies 172.1 um from one. Release 1.1 uses cells of one
-group and the permit force those of three more, and the 148 and 145 groups
-that they leave whole keep the farthest cell at 172.1 um. Before detailed routing, decap
+cells, with all inputs tied. The final placement of release 2.0 has 145
+groups, and the permit force uses cells of three of them. The farthest
+standard cell lies 177.2 um from a group that is left whole. Before detailed routing, decap
 cells fill 60 % of the free row area, and the stage fails below 50 %. Filler
 cells take the rest. ``make views`` writes the spare-cell map with the other
 hand-off views.
@@ -1118,67 +1381,28 @@ hand-off views.
 Metal-only ECO
 --------------
 
-Release 1.1 keeps release 1.0's layout, outline and closed timing. Its final
-database is release 1.0's, rebuilt from committed files in a copy of the
-project whose RTL and scan constraints ``eco/release_1_0.patch`` turns back
-into release 1.0's (``make base``). The copy's GDS must have release 1.0's
-SHA-256, ``eco/release_1_0.sha256``. Two metal-only ECOs then work on routed
-databases: the test-mode exit on release 1.0's, which gives release 1.1, and
-the permit force on release 1.1's. Each is a script that reconnects spare
-cells, adds, removes, moves and resizes no cell, routes only the touched nets
-again and makes its GDS by the same merge, seal ring and fill. A project
-script compares every base layer of each GDS with release 1.0's by XOR. Each
-database has a sign-off configuration with the same limits, a frozen table
-against the database below it that keeps ports, pins, outline, placement,
+Release 2.0's final database is made by the layout stages from the RTL of
+record and is frozen at release. The permit force is the one metal-only ECO on
+it. The ECO is a script that reconnects spare cells, adds, removes, moves and
+resizes no cell, routes only the touched nets again and makes its GDS by the
+same merge, seal ring and fill. A project script compares every base layer of
+the ECO's GDS with the frozen database's by XOR. The ECO's sign-off
+configuration has the same limits and the same power goal, a frozen table
+against release 2.0's database that keeps ports, pins, outline, placement,
 clock tree and every layer below Metal1, and goals of no cell added, removed,
-moved or resized.
+moved or resized. The spare flops stay sinks of the core clock tree, so that
+the ECO's new register adds no sink to a leaf that the frozen table keeps.
 
 A spare is used once an ECO has connected it: its output drives a net, or an
 input is driven by anything but a tie cell of its group. The spare-cell map
 names the ECO that uses each cell, and the reach check counts only the groups
-that the ECOs left whole.
+that the ECO left whole.
 
-Test-mode exit
-~~~~~~~~~~~~~~
-
-The fix of S12 (SPI and register file) replaces the test arm of the SPI bit
-counter's reset multiplexer, ``rst_n``, by ``rst_n`` and (scan enable or not
-(reset hold or ``spi_cs_n``)). The frame reset's functional arm already holds
-not (reset hold or ``spi_cs_n``), so two cells of one group build the new arm
-on it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cell
-     - Inputs
-     - Use
-   * - ``sg13g2_nor2_1``
-     - the scan enable, the frame reset's functional arm
-     - low in scan shift or while the frame reset is released
-   * - ``sg13g2_mux2_1``
-     - ``rst_n`` at A0 and the select from the NOR2, A1 left on its tie low
-     - the new test arm, at A1 of the counter's reset multiplexer
-
-``rst_n`` comes from the net that fed the old arm, the frame reset's arm from
-the nearest net of its buffer tree with a load to spare, and the scan enable
-from the nearest net of its tree that drives scan enables of SPI flops. That
-net lies behind the hold repair of those flops, so the counter's reset is
-released in scan mode no earlier than their shift enable. The group's
-inverter stands by for a leaf of the other polarity. An earlier leaf, ahead of
-the repair, missed removal by 0.59 ns at the fast corner. The new arm is
-selected only in test mode. At the tester budget of the other inputs,
-``spi_cs_n`` missed removal at the counter by 0.73 ns at the slow corner, so
-the ``scan`` constraints take ``spi_cs_n`` from the falling edge of ``clk``,
-and the reset hold's clock 0 to 10 ns after it, which the interface now
-states. A first version of the fix took ``spi_cs_n`` alone; it lost the first
-frame after a ``rst_n`` pulse while ``spi_cs_n`` was low, since the counter
-then ran in test mode on a frame that operation drops.
-
-The group is ``spare_9_6``, whose multiplexer stands 128 um from the counter's
-reset multiplexer. ``spare_8_6`` is 10 um nearer, but with the permit force's
-groups in use it would leave 13 cells beyond the 200 um reach, and
-``spare_9_6`` leaves the farthest cell where it was.
+Release 1.1 was release 1.0's layout with the test-mode exit (SPI and register
+file) made as a metal-only ECO from two spare cells, and the permit force on
+top (run record Release 1.1). In release 2.0 the test-mode exit is part of the
+RTL of record and is laid out with it, and the flow no longer rebuilds
+release 1.0.
 
 Permit force
 ~~~~~~~~~~~~
@@ -1193,7 +1417,7 @@ as 1 now removes both permits. The RTL and testbench change is a patch
 The copy's own synthesis is the reference for the ECO's equivalence check, and
 its testbench checks the bit at the end of the ``clear`` run.
 
-The ECO script works on release 1.1's final database and moves no cell. It
+The ECO script works on release 2.0's final database and moves no cell. It
 takes the write strobe of CONTROL from the netlist, as the select that holds
 CONTROL[1], and builds the new register from a spare flop, reset from the
 nearest leaf of the register file's reset tree that has a load to spare under
@@ -1202,34 +1426,40 @@ permit register gets the multiplexer and a buffer of a group of its own, so
 the two permits still share no gate. It leaves out every group with a used
 cell.
 
-.. list-table::
+The cells that the ECO uses, their groups and the distance of each permit's
+group from its register are those of the spare-cell map of the ECO.
+
+.. list-table:: Spare cells of the permit force on release 2.0
    :header-rows: 1
 
    * - Cell
      - Spare group
      - Use
-   * - ``sg13g2_dfrbp_1``
-     - ``spare_7_6``, nearest to CONTROL
-     - PERMIT_FORCE
-   * - ``sg13g2_mux2_1``
-     - ``spare_7_6``
-     - hold unless CONTROL is written
-   * - ``sg13g2_buf_2``, ``sg13g2_mux2_1``
-     - ``spare_10_10``, 322 um from ``permit_a``'s register
-     - next state of ``permit_a`` forced to 0
-   * - ``sg13g2_buf_2``, ``sg13g2_mux2_1``
-     - ``spare_9_10``, 345 um from ``permit_b``'s register
-     - next state of ``permit_b`` forced to 0
+   * - ``spare_6_7_flop`` (``sg13g2_dfrbp_1``)
+     - ``spare_6_7``, nearest to CONTROL
+     - CONTROL[2], written with CONTROL, reset by the register file's reset
+   * - ``spare_6_7_mux`` (``sg13g2_mux2_1``)
+     - ``spare_6_7``
+     - the register's hold: the new value on CONTROL's write strobe
+   * - ``spare_10_11_buf_1``, ``spare_10_11_mux``
+     - ``spare_10_11``, 161 um from ``permit_a``'s register
+     - CONTROL[2] to the select of the multiplexer that forces ``permit_a``'s
+       next state low
+   * - ``spare_9_10_buf_1``, ``spare_9_10_mux``
+     - ``spare_9_10``, 277 um from ``permit_b``'s register
+     - the same for ``permit_b``
 
-The groups of the permits are named in the flow's settings. The nearest ones,
-``spare_10_11`` and ``spare_9_11``, stand in the east column, and those groups
-are the only ones within reach of some cells along the core's east edge:
-taking them left 37 cells beyond 200 um, the farthest at 298.9 um. The nearest
-groups whose use keeps every cell within reach are those of the next column.
 
-Neither ECO adds a flop to the scan chains. PERMIT_FORCE is a spare flop on
-``clk`` outside the chains, so the chains keep 5,008 and 4,963 flops, and it is
-the one register on ``clk`` that scan does not load.
+The groups are named in the flow's settings (``spare_6_7`` for the register,
+``spare_10_11`` and ``spare_9_10`` for the permits). ``permit_a`` takes its
+nearest group; ``permit_b``'s nearest, ``spare_9_11`` of the east column, is
+left whole, because it is the only group within reach of some cells along the
+core's east edge: taking it left 26 cells beyond 200 um, the farthest at
+266.1 um.
+
+The ECO adds no flop to the scan chains. PERMIT_FORCE is a spare flop on
+``clk`` outside the chains, and it is the one register on ``clk`` that scan
+does not load.
 
 Budgets at the slow corner
 --------------------------
@@ -1378,8 +1608,87 @@ four-state reset simulation, memory BIST on the netlist, the two permit cones,
 utilization, decap share, spare-cell reach, TopMetal2 spacing, clock insertion
 and skew, the floorplan and scan targets, and the equivalence of the final
 netlist with the RTL with ``test_mode`` free, since the sign-off's check holds
-it at 0. The design review lists what
-each finding is covered by.
+it at 0. The design review lists what each finding is covered by. The
+testbench passes all 18 runs on the RTL of release 2.0, which cover 99.1 % of
+its lines and 98.7 % of its branches (run record Release 2.0).
+
+Clock gates
+~~~~~~~~~~~
+
+A sequential equivalence of the whole core with release 1.1's cannot finish,
+since nothing is compared until a clear pass and a block end have passed. Each
+gate is therefore checked at its own unit. ``make gate-equiv`` proves every
+unit listed in ``tests/cases/gate_equiv_units.txt`` equal to release 1.1's at
+its ports with the equivalence checker. Release 1.1's RTL is made in a copy by
+``eco/release_1_1.patch``, which ``make release-1-1-patch`` writes from git
+against commit 943b643, and the check fails where a patched file does not
+have release 1.1's SHA-256. Every clock gate is taken as the enable of the
+registers behind it, so the proof compares the next state of each register in
+the cycles in which its gate is open. This matters beyond the new gates:
+operand isolation changes what a gated register would load in a cycle in
+which its gate is closed, release 1.1's gates of the staged bounds and
+remainders included. The test enable is held at 0. The FIFO is proved with
+its resets held inactive, since its gates are open while those resets are
+asserted, and that term is covered by the four-state reset check and the
+testbench. The threshold, the cascade and the lane are proved from a reset
+with ``rst_n`` low, because their narrower enables and the isolated operands
+hold only in states that are reached from reset. A proof that the checker
+leaves undecided within its budget of 600 s fails. As the bad case,
+``tests/cases/equiv_narrow_enable.patch`` opens the capture gate of a BIST
+stage only while a 1 is expected, and both BIST units must be found to
+differ.
+
+The enables below are narrower than the old load condition and carry an
+assertion in the RTL, which every testbench run evaluates. Each has a patch in
+``tests/cases`` that breaks the gate's enable and names the bench run that
+must catch it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Assertion while the gate is closed
+     - Patch
+     - Run
+   * - BIST sequence (``blm_mbist``)
+     - the command registers keep their next value
+     - ``gate_mbist_sequence_wrong.patch``
+     - ``bist``
+   * - BIST stage address (``blm_mbist_stage``)
+     - the stage's address equals the command's
+     - ``gate_bist_address_wrong.patch``
+     - ``bist``
+   * - TRIP (``blm_regfile``)
+     - no bit is set or cleared
+     - ``gate_trip_wrong.patch``
+     - ``thresholds``
+   * - STATUS (``blm_regfile``)
+     - no bit is set or cleared
+     - ``gate_status_wrong.patch``
+     - ``link``
+   * - threshold fill and load counters (``blm_threshold``)
+     - the counters keep their next value
+     - ``gate_threshold_word_wrong.patch``
+     - ``thresholds``
+
+``make gate-wrong-enable`` applies each patch to a copy of the RTL and runs
+its run on the copy with the sign-off's plusargs and memory models. A patch
+passes only when the run fails on a failed assertion that the simulator reports
+in the copy's RTL and the same run passes on the RTL itself. A patch that does
+not apply or changes no RTL file, a run that passes, runs out of time or fails
+in any other way fails the check. ``lane_port_check_wrong.patch``, which moves
+the lane's pop check to phase 1, is always run with them and must fire in the
+``workload`` run. ``make gate-wrong-enable-selftest`` runs the check on three
+patches on which it must fail: one weakens the pop check so that it never
+fires, one breaks the build and one does not apply.
+
+The threshold word gate's ``fill_valid`` term is covered by its other two
+terms, so the word assertion cannot show its loss. It fires when
+``load_valid`` or ``reload_q`` is dropped, in the ``thresholds`` and
+``workload`` runs.
+
+Mutant proofs
+~~~~~~~~~~~~~
 
 Three mutants of the sign-off's mutant check are believed to change no output,
 and its own proof leaves them undecided within its fixed limits. ``make

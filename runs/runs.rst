@@ -130,3 +130,40 @@ parentheses; the rows before the frozen layout give only the second.
      - 0
      - 1.085
      - 10-release-1.1
+   * - release 2.0 RTL (100 more clock gates, operand isolation) and the tree without sg13g2_buf_16, on
+       release 1.1's core
+     - final database, sign-off timing and electrical
+     - +0.419
+     - 0
+     - +0.054
+     - 
+     - 
+     - 1.026 (50.55 %)
+     - 11-release-2.0
+   * - release 2.0 on the shrunk core (die 2722 um), capacitance margin
+     - GDS, full sign-off
+     - +0.613
+     - 0
+     - +0.051
+     - 
+     - 0
+     - 1.027
+     - 11-release-2.0
+   * - pad feeds cut into fingers
+     - detailed route (5 markers on TopMetal2), then final with the slot patch (skew 0.62 ns)
+     - 
+     - 
+     - 
+     - 
+     - 5, then 0
+     - 1.026
+     - 11-release-2.0
+   * - release 2.0: quadrant balance, scan segments off the synchronizers, from a clean checkout
+     - GDS, full sign-off and release runs
+     - +0.334
+     - 0
+     - +0.084
+     - 15 (0 short)
+     - 0
+     - 1.026
+     - 11-release-2.0
