@@ -22,7 +22,9 @@ are byte-identical to those of a build of commit f1acdf1 (the last change to
 the layout's sources), on which the power report, ``make power-peak``, ``make
 path-report``, ``make clock-insertion``, ``make pad-list``, ``make census``
 and the ECO's power report and ``make power-peak`` were run while the release
-run went on; the same targets then ran on the release build. The kit's extra
+run went on; the same targets then ran on the release build, whose power
+report gave the same 39.49 mW over the window and 60.85 mW over the highest
+1 us slice. The kit's extra
 DRC rules run in a configuration of their own (below).
 
 .. image:: img/11-release-2.0.png
@@ -318,17 +320,22 @@ farthest cell stays at 177.2 um.
 .. image:: img/11-permit-force-eco.png
    :width: 400
 
-Worst paths through the ECO's nets (``make eco-paths``) follow below with
-the extra DRC result; the sign-off's slack check passed on the ECO with
-+0.325 ns setup and +0.084 ns hold, against +0.334 and +0.084 ns before it.
+Worst paths through the ECO's nets (``make eco-paths``, the ECO sign-off's
+parasitics, on the build of f1acdf1, whose ECO database is byte-identical to
+the release run's): setup +3.202 ns at slow (``u_core.u_regfile.command_data[2]``
+into CONTROL[2]), +3.575 ns into ``permit_a`` through ``spare_10_11_mux`` and
++4.239 ns into ``permit_b`` through ``spare_9_10_mux``; hold +0.276 ns at
+fast (``command_data[2]``). The ECO's worst setup path is the design's SPI
+input at +0.325 ns (+0.334 ns before it), and its hold +0.084 ns.
 
 
 Evidence for the gates
 ----------------------
 
 Every new gate has its own evidence (design review P3), in ``make test``
-(CI of commit b643670, whose checks are those of the release commit with the
-open-tool proof's test cases renamed and its time budget raised):
+(``.ci/run`` with an empty HOME on commit b643670 passed in 34 minutes; its
+checks are those of the release commit with the open-tool proof's test cases
+renamed and its time budget raised):
 
 .. code-block:: text
 
