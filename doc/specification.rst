@@ -1630,13 +1630,39 @@ which its gate is closed, release 1.1's gates of the staged bounds and
 remainders included. The test enable is held at 0. The FIFO is proved with
 its resets held inactive, since its gates are open while those resets are
 asserted, and that term is covered by the four-state reset check and the
-testbench. The threshold, the cascade and the lane are proved from a reset
-with ``rst_n`` low, because their narrower enables and the isolated operands
-hold only in states that are reached from reset. A proof that the checker
-leaves undecided within its budget of 600 s fails. As the bad case,
+testbench. The threshold, the cascade and BIST are proved from a reset with
+``rst_n`` low, because their narrower enables and the isolated operands hold
+only in states that are reached from reset. A proof that the checker leaves
+undecided within its budget of 600 s fails. As the bad case,
 ``tests/cases/equiv_narrow_enable.patch`` opens the capture gate of a BIST
-stage only while a 1 is expected, and both BIST units must be found to
-differ.
+stage only while a 1 is expected, and the BIST unit must be found to differ.
+The BIST stage itself is not listed: its address gate is narrower than its old
+load condition at the stage's ports, and its assertion is its evidence.
+
+The checker left two units undecided, the compare unit at about 500 s (from
+reset too) and the lane at 930 s from reset. ``make gate-equiv-open`` proves
+them with an open tool instead: both sides of the RTL are read, every flop
+behind a clock gate is moved to the gate's clock with the gate's enable, and
+the pair is proved by induction of depth 1 with every output covered and no
+point left unproven; a proof that runs out of its 2,400 s fails. The compare
+unit leaves two internal nets that the isolation changes between block ends
+out of the matching, with the reason in
+``tests/cases/gate_equiv_open_units.txt``. The lane's proof takes release
+2.0's sub-units on both sides, so it proves the lane's own gates (the memory
+read registers and the compare unit's test enable) and the sub-units rest on
+their own proofs. Three patches must leave points unproven: the compare's flag
+gate without its write, a wrong isolation and the lane's diagnostic read gate
+without its clear term.
+
+``make gate-cosim`` runs release 2.0's FIFO and lane beside release 1.1's
+under one stimulus and compares every output in every cycle: FIFO traffic,
+overflow with dropped words, a pop on a full FIFO, the resets alone and
+together, 3,000 random rounds; diagnostic reads of the lane in every phase,
+a read in the cycle in which the engine takes the same memory, a cascade read
+held by a write of the same word, reads pending when a clear pass starts and
+455,000 cycles of random traffic with block ends up to level 9. No reset is
+released at a clock edge, which the removal checks keep out. A lane whose
+spare-read gate has lost the diagnostic access must mismatch.
 
 The enables below are narrower than the old load condition and carry an
 assertion in the RTL, which every testbench run evaluates. Each has a patch in
