@@ -394,8 +394,10 @@ the plan.
        never need a new value while the gate is closed. A memory clock gate
        would need an assertion that it is open in every cycle in which the
        macro is enabled, in operation and in BIST.
-     - ``gate-equiv``; ``gate-wrong-enable`` with the assertion of each gate
-       (specification, Verification, Clock gates) and its self-test
+     - ``gate-equiv``; ``gate-equiv-open`` for the two units that the
+       checker leaves undecided; ``gate-wrong-enable`` with the assertion of
+       each gate (specification, Verification, Clock gates) and its
+       self-test; ``gate-cosim``. Release 2.0 has no memory clock gate.
    * - P4
      - Taking the spare flops off the clock (0.94 mW) breaks the metal-only
        ECO. Connecting a spare flop's clock adds a sink to the tree, which the
@@ -417,8 +419,11 @@ the plan.
        of their own: on the first routed and filled GDS, to find causes, and
        on the GDS to be frozen, before the ECO. Fixes land before the freeze,
        and the ECO's GDS gets the same run or a stated reason.
-     - the two runs of their own configuration, results in the run record
-       Release 2.0
+     - the runs of their own configuration (``make extra-drc``, ``make
+       eco-extra-drc``), results in the run record Release 2.0: on release
+       1.1's GDS they found the slit rules at the pad feeds, fixed before the
+       freeze; on the first GDS of the new layout and on the ECO's the machine's
+       memory stopped them, the ECO with a stated reason
 
 The clock gates and operand isolation of the datapath were reviewed from the
 RTL before the layout runs. Findings G1 to G6 below changed the RTL or the
