@@ -277,8 +277,13 @@ folders of their own (design review P5).
   f1acdf1 before the release run, was stopped by a command meant for a
   duplicate run; a second, on the release run's GDS, was stopped by the
   memory guard that kept the release run going; the third was started at
-  23:11, after the main sign-off, and had not ended when this record was
-  written. Its result follows below when it ends.
+  23:11, after the main sign-off; its main rules gave the density and well
+  results clean, and its extra rules, started at 23:57, were still running
+  after 106 minutes on one core when this record was closed. The extra rules
+  have therefore not yet given a result on the frozen GDS: this is an open
+  item of release 2.0. The only extra markers seen on a complete run (release
+  1.1's GDS) were the slit rules at the pad feeds, whose cause is mended in
+  this layout.
 - The ECO's GDS: its run was stopped for memory beside the release run. The
   ECO changes only wires and vias on Metal1 to Metal5 of 18 nets and their
   fill, no cell, and its base layers are XOR-identical to release 2.0's; its
