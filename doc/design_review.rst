@@ -422,8 +422,9 @@ the plan.
      - the runs of their own configuration (``make extra-drc``, ``make
        eco-extra-drc``), results in the run record Release 2.0: on release
        1.1's GDS they found the slit rules at the pad feeds, fixed before the
-       freeze; on the first GDS of the new layout and on the ECO's the machine's
-       memory stopped them, the ECO with a stated reason
+       freeze; on the first GDS of the new layout the machine's memory stopped
+       them; on the frozen GDS and on the ECO's they ran to the end with no
+       marker (the frozen GDS's run ended after the ECO, not before it)
 
 The clock gates and operand isolation of the datapath were reviewed from the
 RTL before the layout runs. Findings G1 to G6 below changed the RTL or the

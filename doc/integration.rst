@@ -758,8 +758,8 @@ project's records list, and each row can be removed or changed on its own.
        filled GDS and on the GDS to be frozen. On release 1.1's GDS they found
        ``Slt.c`` on the ten supply feeds (fixed at the cause, the feeds are
        now fingers of at most 30 um); on the first GDS of the new layout the
-       machine's memory limit stopped them; the state of the run on the
-       frozen GDS is in the run record
+       machine's memory limit stopped them; on the frozen GDS and on the
+       permit-force ECO's they ran to the end with no marker
      - run record Release 2.0
    * - RTL simulation from a random state
      - The lane's port assertions are evaluated at every clock edge while

@@ -75,7 +75,10 @@ passes. The ECO's frozen table and cell goals passed (no cell added, removed,
 moved or resized; every base layer identical to release 2.0's). The project's
 scan, BIST, four-state reset, permit, utilization, decap, spare, TopMetal2 and
 clock checks pass on both, and ``make equiv-final`` proves release 2.0's
-netlist equal to the RTL with ``test_mode`` free.
+netlist equal to the RTL with ``test_mode`` free. The kit's extra DRC rules,
+in their own configuration, ran to the end on both GDS files with no marker
+(the drc group PASS; the main rules' 745 ``Pad.fR`` markers inside the kit's
+bond pads and I/O cells are not counted).
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -171,9 +174,6 @@ Open items
 - Mutants (tool row): see the README.
 - The sign-off's equivalence holds ``test_mode`` at 0; ``make equiv-final``
   stands in with it free.
-- The kit's extra DRC rules: on the frozen GDS they ran before the ECO; on
-  the ECO's GDS they were stopped for memory (stated reason in the run
-  record).
 
 Release 1.1
 -----------

@@ -254,10 +254,11 @@ slack,electrical,clocks`` on that database unless a full run is named.
 The kit's extra DRC rules
 -------------------------
 
-The kit's extra rules (``sg13g2_maximal.drc``) run on one core and take over
-two hours on this die; the shared layout settings leave them out of the
-sign-off runs, so they run in ``signoff/outwash_blm_extra_drc.toml``, into
-folders of their own (design review P5).
+The kit's extra rules (``sg13g2_maximal.drc``) take over two hours on one
+core on this die and about 70 minutes with eight jobs (``make extra-drc``
+passes ``-j 8``); the shared layout settings leave them out of the sign-off
+runs, so they run in ``signoff/outwash_blm_extra_drc.toml``, into folders of
+their own (design review P5).
 
 - Release 1.1's GDS, to learn the marker classes before the first GDS of the
   new layout: 8,863 s. Besides the 745 ``Pad.fR`` markers of the main rules
@@ -273,23 +274,44 @@ folders of their own (design review P5).
   rules' run was killed by the machine's memory limit (9.2 GB, while a full
   sign-off ran beside it) and gave no result.
 - The GDS to be frozen (SHA-256 ``8b4b775dc7e96ef6...``, the release run's
-  and the build of f1acdf1's alike): a first run, started on the build of
-  f1acdf1 before the release run, was stopped by a command meant for a
-  duplicate run; a second, on the release run's GDS, was stopped by the
-  memory guard that kept the release run going; the third was started at
-  23:11, after the main sign-off; its main rules gave the density and well
-  results clean, and its extra rules, started at 23:57, were still running
-  after 106 minutes on one core when this record was closed. The extra rules
-  have therefore not yet given a result on the frozen GDS: this is an open
-  item of release 2.0. The only extra markers seen on a complete run (release
-  1.1's GDS) were the slit rules at the pad feeds, whose cause is mended in
-  this layout.
-- The ECO's GDS: its run was stopped for memory beside the release run. The
-  ECO changes only wires and vias on Metal1 to Metal5 of 18 nets and their
-  fill, no cell, and its base layers are XOR-identical to release 2.0's; its
-  TopMetal1, TopMetal2, pad openings and seal ring are release 2.0's. The
-  extra rules' metal checks near those 18 nets are therefore not run on the
-  ECO; the sign-off's main rules run on its GDS and pass.
+  and the build of f1acdf1's alike): two runs were stopped (one by a command
+  meant for a duplicate run, one by the memory guard that kept the release
+  run going) and a third did not end before the session that started it. The
+  fourth, on the release run's GDS with nothing else running beside it, took
+  the drc group with eight jobs (``-j 8``, which splits the extra rules into
+  six parts): 4,257 s, verdict PASS, 3 of 3 items. The extra rules report 292
+  rules, every one with 0 markers, ``Slt.c.TM1`` and ``Slt.c.TM2`` among
+  them; the main rules give the 745 ``Pad.fR`` markers alone, inside the
+  kit's bond pads and I/O cells, which the sign-off notes and does not count.
+  No marker class is left to judge on the frozen GDS. This run ended after
+  the ECO had been applied to the same frozen database; with no marker, it
+  asks for no change before the freeze.
+- The ECO's GDS (SHA-256 ``01e0578b7642beb8...``, the release run's ECO
+  build): a first run was stopped for memory beside the release run; the
+  second, on the same GDS and DEF (``-D gds=... -D def=...``, as ``make
+  eco-extra-drc`` passes them) with four jobs, beside the frozen GDS's run
+  for its last 21 minutes: 5,118 s, verdict PASS, 3 of 3 items, the same 292
+  rules with 0 markers each and the same 745 ``Pad.fR`` markers inside the
+  kit's cells.
+
+Excerpt of both runs (``signoff run signoff/outwash_blm_extra_drc.toml --only
+drc``, the frozen GDS with ``-j 8``, the ECO's with ``-j 4``)::
+
+    frozen GDS
+    PASS  drc          3 of 3 items passed, 4257 s
+            note: not counted: 745 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+    ECO GDS
+    PASS  drc          3 of 3 items passed, 5118 s
+            note: not counted: 745 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+    scripts/drc_markers.py, the same on both
+    drc markers: 745 in 6 rules, from back.lyrdb, density.lyrdb, extra0.lyrdb, extra1.lyrdb, extra2.lyrdb, extra3.lyrdb, extra4.lyrdb, extra5.lyrdb, front.lyrdb, wells.lyrdb
+    Pad.fR_M2                     379  Metal2               back
+    Pad.fR_TM2                     90  TopMetal2            back
+    Pad.fR_M3                      69  Metal3               back
+    Pad.fR_M4                      69  Metal4               back
+    Pad.fR_M5                      69  Metal5               back
+    Pad.fR_TM1                     69  TopMetal1            back
 
 
 The permit force on release 2.0
@@ -559,7 +581,9 @@ Not covered
   (design review G9). The FIFO's gates are compared with its resets inactive
   (G7).
 - The kit's extra DRC rules did not complete on the first GDS of the new
-  layout (memory) and were stopped on the ECO's GDS (memory); see above.
+  layout (memory), so that GDS had its main rules alone; on the frozen GDS
+  and the ECO's they ran to the end with no marker (see above). The run on
+  the frozen GDS ended after the ECO had been applied to it, not before.
 - The flow's own final timing report, which times the pad inputs with the
   constraints' driving cell on the pads' 1.85 pF, shows -2.42 ns on
   ``rst_n``'s bound through the reset bypasses; the sign-off, which drives
