@@ -424,7 +424,8 @@ the plan.
        1.1's GDS they found the slit rules at the pad feeds, fixed before the
        freeze; on the first GDS of the new layout the machine's memory stopped
        them; on the frozen GDS and on the ECO's they ran to the end with no
-       marker (the frozen GDS's run ended after the ECO, not before it)
+       marker (the frozen GDS's run ended after the release run's ECO; the
+       ECO applied again after it gave a byte-identical GDS)
 
 The clock gates and operand isolation of the datapath were reviewed from the
 RTL before the layout runs. Findings G1 to G6 below changed the RTL or the

@@ -284,8 +284,12 @@ their own (design review P5).
   them; the main rules give the 745 ``Pad.fR`` markers alone, inside the
   kit's bond pads and I/O cells, which the sign-off notes and does not count.
   No marker class is left to judge on the frozen GDS. This run ended after
-  the ECO had been applied to the same frozen database; with no marker, it
-  asks for no change before the freeze.
+  the release run had applied the ECO to the same frozen database, so the
+  ECO was then applied again, in a copy of the release build with the ECO's
+  results removed (``make eco-layout``, 23 minutes, rc 0): the ECO's DEF,
+  netlists and spare map came out byte-identical to the release run's, and
+  its GDS too (SHA-256 ``01e0578b7642beb8...``). The ECO database of record
+  is thus also the one made after the frozen GDS was judged.
 - The ECO's GDS (SHA-256 ``01e0578b7642beb8...``, the release run's ECO
   build): a first run was stopped for memory beside the release run; the
   second, on the same GDS and DEF (``-D gds=... -D def=...``, as ``make
@@ -583,7 +587,8 @@ Not covered
 - The kit's extra DRC rules did not complete on the first GDS of the new
   layout (memory), so that GDS had its main rules alone; on the frozen GDS
   and the ECO's they ran to the end with no marker (see above). The run on
-  the frozen GDS ended after the ECO had been applied to it, not before.
+  the frozen GDS ended after the release run's ECO; the ECO applied again
+  after it gave byte-identical results.
 - The flow's own final timing report, which times the pad inputs with the
   constraints' driving cell on the pads' 1.85 pF, shows -2.42 ns on
   ``rst_n``'s bound through the reset bypasses; the sign-off, which drives
