@@ -95,23 +95,9 @@ module blm_regfile
     .q(request_sync)
   );
 
-  // for the first three cycles after reset the request toggle, once through the synchronizer, is taken
-  // as already answered. It is 0 then in the chip, but a simulation that starts in a random state leaves
-  // it at any value until the first frame, with no reset edge in the spi_sclk domain to clear it.
-  logic [1:0]               settle_count;
-  logic                     settled;
-
-  assign settled = settle_count == 2'd3;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      settle_count <= '0;
-    end else if (!settled) begin
-      settle_count <= settle_count + 2'd1;
-    end
-  end
-
-  assign capture = settled && state == IDLE && request_sync != request_seen;
+  // a toggle that already differs when the core leaves reset is a request made while clk was stopped,
+  // and it is executed like any other
+  assign capture = state == IDLE && request_sync != request_seen;
 
   blm_clock_gate u_command_gate (
     .clk(clk),
@@ -252,9 +238,6 @@ module blm_regfile
       state <= IDLE;
       request_seen <= 1'b0;
       spi_acknowledge <= 1'b0;
-    end else if (!settled) begin
-      request_seen <= request_sync;
-      spi_acknowledge <= request_sync;
     end else begin
       case (state)
         IDLE: begin

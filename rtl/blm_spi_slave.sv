@@ -26,6 +26,12 @@ module blm_spi_slave (
   logic [30:0] shift;
   logic        miso_q;
   logic        acknowledge_sync;
+  logic        idle;
+  logic        read_request;
+  logic        write_request;
+  logic        frame_write;
+  logic [6:0]  frame_address;
+  logic        read_live;
   logic        read_ready;
   logic        address_edge;
   logic        data_edge;
@@ -94,7 +100,7 @@ module blm_spi_slave (
   always_ff @(posedge spi_sclk or negedge frame_rst_n) begin
     if (!frame_rst_n) begin
       shift <= '0;
-    end else if (load_edge && !write) begin
+    end else if (load_edge && !frame_write) begin
       shift <= read_ready ? read_data[30:0] : '0;
     end else begin
       shift <= {shift[29:0], spi_mosi};
@@ -106,9 +112,9 @@ module blm_spi_slave (
     if (!frame_rst_n) begin
       miso_q <= 1'b0;
     end else if (load_edge) begin
-      miso_q <= !write && read_ready && read_data[31];
+      miso_q <= !frame_write && read_ready && read_data[31];
     end else if (bit_count > 6'd15 && bit_count < 6'(FRAME_BITS - 1)) begin
-      miso_q <= !write && shift[30];
+      miso_q <= !frame_write && shift[30];
     end else begin
       miso_q <= 1'b0;
     end
@@ -117,21 +123,42 @@ module blm_spi_slave (
   // low until the first rising edge of a frame, whatever miso_q starts from
   assign spi_miso = miso_q && bit_count != '0;
 
+  // frame header
+  always_ff @(posedge spi_sclk or negedge frame_rst_n) begin
+    if (!frame_rst_n) begin
+      frame_write <= 1'b0;
+      frame_address <= '0;
+    end else if (address_edge) begin
+      frame_write <= shift[6];
+      frame_address <= {shift[5:0], spi_mosi};
+    end
+  end
+
   // held request
+  // the fields load only at a request edge with no request waiting, so a waiting request keeps its
+  // own until the core has answered it. A request made while one waits only toggles again, which
+  // cancels both
+  assign idle = acknowledge_sync == request;
+  assign read_request = address_edge && !shift[6];
+  assign write_request = data_edge && frame_write;
+
   always_ff @(posedge spi_sclk or negedge domain_rst_n) begin
     if (!domain_rst_n) begin
       write <= 1'b0;
       address <= '0;
-    end else if (address_edge) begin
-      write <= shift[6];
+    end else if (read_request && idle) begin
+      write <= 1'b0;
       address <= {shift[5:0], spi_mosi};
+    end else if (write_request && idle) begin
+      write <= 1'b1;
+      address <= frame_address;
     end
   end
 
   always_ff @(posedge spi_sclk or negedge domain_rst_n) begin
     if (!domain_rst_n) begin
       write_data <= '0;
-    end else if (data_edge && write) begin
+    end else if (write_request && idle) begin
       write_data <= {shift, spi_mosi};
     end
   end
@@ -139,14 +166,13 @@ module blm_spi_slave (
   always_ff @(posedge spi_sclk or negedge domain_rst_n) begin
     if (!domain_rst_n) begin
       request <= 1'b0;
-    end else if ((address_edge && !shift[6]) || (data_edge && write)) begin
+    end else if (read_request || write_request) begin
       request <= !request;
     end
   end
 
   // read data ready
-  // the core answers every request by returning the toggle, so read data is taken only once the
-  // toggle of this frame's read has come back
+  // a read whose request cancelled a waiting one shifts out 0, since no answer is its own
   blm_sync #(
     .WIDTH(1)
   ) u_acknowledge_sync (
@@ -156,6 +182,14 @@ module blm_spi_slave (
     .q(acknowledge_sync)
   );
 
-  assign read_ready = acknowledge_sync == request;
+  always_ff @(posedge spi_sclk or negedge frame_rst_n) begin
+    if (!frame_rst_n) begin
+      read_live <= 1'b0;
+    end else if (address_edge) begin
+      read_live <= read_request && idle;
+    end
+  end
+
+  assign read_ready = read_live && idle;
 
 endmodule
