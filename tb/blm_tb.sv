@@ -3,7 +3,7 @@
 module blm_tb;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic fe_clk [2] = '{1'b0, 1'b0};
   logic [17:0] fe_data [2] = '{18'd0, 18'd0};
   logic fe_frame [2] = '{1'b0, 1'b0};
@@ -76,6 +76,13 @@ module blm_tb;
       test_name = "workload";
     void'($value$plusargs("period_ns=%f", period_ns));
     $display("run %s, core clock period %.3f ns", test_name, period_ns);
+
+    // every asynchronous reset gets an edge at the start, as a simulation from random register values acts
+    // on one only at its edge, and the SPI domain has no clock while rst_n is low. The select pulse clears
+    // the SPI reset hold, so that rst_n sets it again
+    #0.001 spi_cs_n = 1'b0;
+    #0.001 spi_cs_n = 1'b1;
+    #0.001 rst_n = 1'b0;
 
     case (test_name)
       "workload": run_workload();
