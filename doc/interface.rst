@@ -115,7 +115,9 @@ word of 36 bits and a frame bit. Data and frame change between 1.0 ns and
      - ``word[35:18]``
 
 The whole word is written into the group's FIFO at the next rising edge. A
-word whose forwarded clock stops before that edge is never written.
+word whose forwarded clock stops before that edge is written at the first
+rising edge after the clock starts again, unless a reset of its group comes
+first.
 
 Channel ``k`` of the group (0 to 2) occupies ``word[12k+11:12k]``:
 
@@ -157,7 +159,7 @@ The lane controller has three states.
      - Action
      - Leaves when
    * - drain
-     - pops and discards every word that arrives
+     - pops and discards a word in every cycle in which a FIFO shows one
      - 48 cycles (16 slots) have passed since drain was entered or since the
        last cycle with a link error, a SLOT_COUNT write or BIST, no clear pass
        is pending or running, and both lanes have re-compared their cascaded
@@ -171,7 +173,10 @@ The lane controller has three states.
    * - run
      - pops one word from each FIFO in phase 0 of every slot in which neither
        is empty
-     - a link error, a SLOT_COUNT write or a BIST start; then drain
+     - a link error, a SLOT_COUNT write or a BIST start; then drain. After
+       a SLOT_COUNT write or a BIST START the lanes leave run at the first
+       edge after the write takes effect, so one more word may be popped at
+       that edge
 
 In seek, a frame word that has waited 24 cycles (8 slots) at the head of one
 FIFO while the other shows none is discarded, ALIGN_TIMEOUT is set, and seek
@@ -195,7 +200,9 @@ A link error is any of:
    * - STATUS bit
      - Condition
    * - ``OVERFLOW_A``, ``OVERFLOW_B``
-     - a word of the group was dropped because its FIFO was full
+     - a word of the group was dropped because its FIFO was full; words
+       dropped while the group's overflow flag is held, until the core's
+       acknowledge returns, make one link error
    * - ``UNDERFLOW_A``, ``UNDERFLOW_B``
      - in run, the group's FIFO is empty in phase 0; neither lane pops in that
        slot, and the slot counter and turn position hold
@@ -259,7 +266,10 @@ The slot charge is
 ``q[n] = clamp(floor(x[n] * GAIN / 256) + OFFSET, 0, 2**20 - 1)``
 
 with GAIN unsigned 16 bits (256 is a gain of 1.0) and OFFSET signed 16 bits,
-each per channel. Floor rounds toward minus infinity.
+each per channel. Floor rounds toward minus infinity. A GAIN_OFFSET write
+changes GAIN and OFFSET together: channel ``k`` of a word takes the new pair
+if the write takes effect at or before the ``k``-th edge after the pop of the
+word (the pop's own edge for ``k`` = 0), and the old pair otherwise.
 
 Windows
 ~~~~~~~
@@ -433,7 +443,13 @@ access is answered in time. The core clock may stop while frames are
 shifted, the first frame after test mode included (see Test mode). A request
 then waits in the SPI domain and executes at the 4th or 5th edge of ``clk``
 after the clock runs again. At most one request may wait: a second request
-made while one waits cancels both. A request made by a frame in test mode
+made while one waits cancels both, and a read frame that makes it shifts out
+0. A waiting request keeps its own direction, address and data. A frame that
+follows it and ends before its request edge changes nothing, and a request
+made at the fourth rising edge of ``spi_sclk`` after the core has answered the
+waiting one, or later, is a request of its own. The core answers a register
+access when it executes and a THR_DATA, MEM_DATA or WINDOW_DATA access when
+it completes. A request made by a frame in test mode
 waits in the same way when ``clk`` stops within five edges after it. A frame that ends before its 48th rising edge
 writes nothing. A read frame that ends after its 8th rising edge has made its
 read, with its side effects. Reads and writes of addresses that are not listed
@@ -650,7 +666,9 @@ edge after the request executes, or later while reload reads are in flight.
 
 After every reload, and after every THR_DATA write that changes the cache,
 every cascaded window is compared again with its stored value and the new
-threshold within 150 core cycles, and its over-threshold state is set from
+threshold within 150 core cycles, or, where a clear pass runs in that time,
+by the staging pass that follows it, at most 37 cycles after the pass ends,
+and its over-threshold state is set from
 that comparison. A block end that falls between the threshold change and the
 re-comparison is compared with the old or the new threshold (order free), and
 the re-comparison then uses the value written at that block end. PERMIT bit 4
@@ -681,7 +699,8 @@ and for a ``u_casc`` word of 256 or more.
        taken from the written threshold
    * - ENERGY writes during BIST
      - the register takes each value at once; one reload of the last value
-       starts in the cycle after BIST ends
+       starts in the cycle after BIST ends; RELOAD_DONE is set after the
+       staging pass that follows the clear pass after BIST
    * - MEM_DATA read of ``u_hist`` and lane traffic
      - the read is served in a free cycle of the slot, before or after the
        lane's write of that slot (order free)
@@ -692,7 +711,8 @@ and for a ``u_casc`` word of 256 or more.
      - returns the value before or after the update (order free); the
        write-back ends at most 40 cycles after the pop of the block-end word
    * - WINDOW_DATA read of windows 0 to 2 and their update
-     - returns the value of the cycle in which the read executes
+     - returns the value held in the cycle after the edge at which the read
+       executes, an update at that edge included
    * - THR_DATA, MEM_DATA or WINDOW_DATA access during BIST or a clear pass
      - reads return 0, writes are dropped, and THR_ADDR still steps; BIST
        counts from the first edge after the START write takes effect until
@@ -708,8 +728,8 @@ and for a ``u_casc`` word of 256 or more.
    * - BIST START while BIST runs
      - ignored
    * - BIST START during a clear pass or a reload
-     - the clear pass stops; BIST waits until no clear pass or reload has run
-       for 32 cycles; a whole clear pass follows BIST
+     - the clear pass stops; BIST waits until no clear pass, reload or
+       re-comparison has run for 32 cycles; a whole clear pass follows BIST
    * - SLOT_COUNT write during a clear pass or BIST
      - the counter loads at once; a whole clear pass follows (after BIST ends)
    * - PERMIT arm and any removal at the same edge
@@ -720,10 +740,10 @@ Memory BIST
 
 A write of 1 to BIST.START removes both permits, takes the lanes out of run,
 clears BIST.done and BIST.pass, and runs March C- on all ten memories through
-their BIST ports at the core clock. The March starts once no clear pass or
-reload has run for 32 cycles. From the edge at which the START write takes
-effect to the fall of BIST.running takes 5,163 cycles (42.9 us) when the
-memories are idle at the start. At the end,
+their BIST ports at the core clock. The March starts once no clear pass,
+reload or re-comparison has run for 32 cycles. From the edge at which the START write takes
+effect to the fall of BIST.running takes 5,163 cycles (42.9 us) when no clear pass, reload or
+re-comparison runs at the start. At the end,
 BIST.running falls, BIST.done and STATUS.BIST_DONE are set, BIST.pass is 1 if
 no memory failed, and a clear pass follows. Every word of all ten memories is
 zero after BIST, the thresholds included, while the threshold cache keeps its
@@ -785,7 +805,11 @@ first frame after any reset is received whole.
 No port accepts a transfer while the logic behind it is in reset. Slot words
 are dropped while their group is in reset, and SPI frames while ``rst_n`` is
 low, including a frame in progress when ``rst_n`` rises. A frame whose
-``spi_cs_n`` falls 100 ns or more after ``rst_n`` rises is accepted whole. A
+``spi_cs_n`` falls 100 ns or more after ``rst_n`` rises is accepted whole, also
+with ``clk`` stopped. Its request then waits and executes at the 6th or 7th
+rising edge of ``clk`` after the clock starts, once the core domain has left
+reset. A request whose frame ended before ``rst_n`` falls may be carried out
+or dropped; a THR_DATA write then leaves the old or the new word. A
 slot word whose first half is sampled at the 4th rising edge of its forwarded
 clock after ``rst_n`` rises, or after FE_RESET is cleared, is written into its
 FIFO, as is every later word. A word sampled at the 3rd edge may or may not be
@@ -806,7 +830,10 @@ The chip goes on from the state that it holds when ``test_mode`` falls, and no
 reset is needed. The first SPI frame after that is received whole, whatever
 ``spi_cs_n``, ``rst_n`` and ``clk`` did in test mode and however soon the frame
 follows: ``spi_cs_n`` may fall as ``test_mode`` falls, and the frame may be
-shifted with ``clk`` stopped.
+shifted with ``clk`` stopped. Its request is executed once ``clk`` runs, also
+after a ``rst_n`` pulse in test mode with the clocks stopped, which leaves the
+core domain in reset until the second or third edge of ``clk`` after
+``test_mode`` falls.
 
 In test mode the SPI domain runs on ``clk`` and ``rst_n`` resets it directly,
 as every other register. Outside scan shift (``scan_en`` low), ``spi_cs_n``

@@ -192,8 +192,10 @@ half that a THR_DATA write touches. ``u_hist[3 * lane + k]`` serves channel
      - sum ``S[k]`` of level ``k`` of channel ``c`` of the lane (30 bits for
        level 1)
    * - ``32c + 16 + (k-1)``
-     - staged word ``p[k]``, the sum ``S[k]`` less the oldest block of level
-       ``k``, for the next block end of that level
+     - staged word ``p[k]``, the sum ``S[k]`` less the level-``k`` history
+       word at ``256 + 4(k-1) + (b mod 4)`` with ``b`` taken at the next
+       level-1 block end; this is the oldest block of level ``k`` where that
+       block end also ends level ``k``
    * - all others
      - unused, zero after a clear pass
 
@@ -334,7 +336,23 @@ gate, executes in the next cycle and answers with a toggle of its own and held
 read data, which the SPI side synchronizes in two flops on ``spi_sclk``. A read
 is requested at the 8th rising edge and its data loaded at the 16th, which
 leaves six SPI periods for the core. One request is outstanding at a time, and
-the frame length and the 100 ns between frames keep it so. Memory and window
+the frame length and the 100 ns between frames keep it so while ``clk`` runs.
+
+The frame in progress keeps its direction and address in a frame header of
+its own, taken at the 8th rising edge. The held fields are loaded only at a
+request edge at which the synchronized answer equals the request toggle, so a
+request that waits while ``clk`` is stopped keeps its own direction, address
+and data through any later frame. A request made while one waits toggles
+again without loading them, which cancels both. A read frame marks at its 8th
+edge whether its request was made with none waiting, and takes read data at
+the 16th only then and once the answer has returned, so a read that cancelled
+a waiting request shifts out 0. The register file takes every toggle that
+differs from the last one taken, from the first edge after its reset, so a
+request made while the core domain was held in reset with ``clk`` stopped
+executes once ``clk`` runs. A simulation that starts from random register
+values must give ``rst_n`` and the SPI reset hold an edge to act on (the
+testbench pulses ``spi_cs_n`` with ``rst_n`` high and then lowers ``rst_n``),
+since the SPI domain has no clock edge while ``rst_n`` is low. Memory and window
 reads go to the lane that holds the word, which answers each request exactly
 once, with 0 at once during a clear pass.
 
@@ -347,7 +365,11 @@ target then takes a frame only while ``spi_cs_n`` is low and none that was in
 progress when ``rst_n`` rose, as in operation, and leaves test mode with the
 counter at 0 and its request toggle equal to the register file's
 acknowledge. The first frame after test mode is therefore received whole
-however it follows.
+however it follows. After a ``rst_n`` pulse in test mode with ``clk`` stopped,
+the core's reset synchronizer is still cleared when ``test_mode`` falls, so the
+core domain is in reset again until the second or third edge of ``clk``. A
+request made by the first frame in that time waits and executes once the core
+domain has left reset.
 
 Release 1.0 had ``rst_n`` alone on that arm (design review S12). There, ``clk``
 in test mode with ``spi_cs_n`` high ran the counter through a frame of zeros,
@@ -439,8 +461,8 @@ through a reset-hold flop that ``rst_n`` sets, so it never leaves reset on an
    * - permit registers to the register file
      - two-flop synchronizers, since the registers can fall between edges
    * - SPI request to ``clk``, answer to ``spi_sclk``
-     - toggles through two-flop synchronizers, fields held from the toggle
-       until the next request
+     - toggles through two-flop synchronizers; fields loaded only with a
+       toggle made while none waits, held until the answer returns
    * - ``spi_cs_n`` to the SPI resets
      - reset-hold flop on the falling edge of ``spi_cs_n``, which falls at
        least 50 ns before the first rising edge of ``spi_sclk``

@@ -185,12 +185,12 @@ reason = "request toggle of an SPI frame and the register file's acknowledge tog
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_spi.write", "u_core.u_spi.address", "u_core.u_spi.write_data"]
-reason = "held from the request toggle until the acknowledge returns, taken when the synchronized toggle changes"
+reason = "loaded only at a request edge at which the synchronized acknowledge equals the request toggle, so held from the toggle until the acknowledge returns; taken when the synchronized toggle changes"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_regfile.spi_read_data"]
-reason = "read data held with the acknowledge toggle, loaded into the shifter only once the synchronized acknowledge matches the request"
+reason = "read data held with the acknowledge toggle, loaded into the shifter only by a read whose own request was made with none waiting, once the synchronized acknowledge matches the request"
 
 # hand-off views, each equal to the one that make views has just built
 
