@@ -139,6 +139,30 @@ task automatic reset_in_frame(input int channel, input int edge_index, input rea
   spi_check(blm_pkg::REG_MASK + 7'(channel), 32'hFFFF_FFFF, 32'h0000_0123);
 endtask
 
+// rst_n with every clock stopped, and the first frame shifted before clk starts, so that the core leaves
+// reset with the request already made
+localparam real STOPPED_FRAME_NS = 300.0;
+localparam real STOPPED_START_NS = 500.0;
+localparam int STOPPED_READ_EDGES = 400;
+
+task automatic reset_stopped_frame();
+  logic [31:0] data;
+  stop_clocks();
+  chip_reset(200.0);
+  #(reset_release_time + STOPPED_FRAME_NS - $realtime);
+  spi_write(blm_pkg::REG_IRQ_ENABLE, 32'h0000_40F4);
+
+  // spi_cs_n rises two half periods after the last rising edge
+  #(spi_edge_time[47] + 2.0 * SPI_HALF_NS + STOPPED_START_NS - $realtime);
+  restart_clocks(1'b0);
+  wait_cycles(STOPPED_READ_EDGES);
+  spi_read(blm_pkg::REG_IRQ_ENABLE, data);
+  if (data !== 32'h0000_40F4)
+    fail($sformatf("write before clk started after rst_n: IRQ_ENABLE reads %08h, expected 000040f4", data));
+  restart_clocks(1'b1);
+  spi_write(blm_pkg::REG_IRQ_ENABLE, 32'h0);
+endtask
+
 task automatic run_reset();
   chip_reset(200.0);
   reset_checks = 1'b1;
@@ -230,4 +254,7 @@ task automatic run_reset();
   realign(200);
   check_slot_counter("after the resets in frames");
   expect_status(LINK_STATUS, 16'h0, "after the resets in frames");
+
+  // first frame after rst_n with every clock stopped
+  reset_stopped_frame();
 endtask

@@ -154,6 +154,93 @@ task automatic mem_check(input int memory, input int word, input string what);
                    data, block, expected));
 endtask
 
+// requests held in the SPI domain while clk is stopped
+localparam real HOLD_STOP_NS = 2000.0;
+localparam int HOLD_RESTART_EDGE = 20;
+localparam int HOLD_RUN_CYCLES = 40;
+
+// A frame in which every clock stops, or runs again, delay_ns after its rising edge edge_index (edge 0 is
+// the fall of spi_cs_n). A frame of fewer than 48 edges ends with spi_cs_n high for high_ns.
+task automatic clock_change_frame(input bit write, input logic [6:0] address, input logic [31:0] data,
+                                  input int edges, input real high_ns, input int edge_index, input real delay_ns,
+                                  input bit run, output logic [31:0] read_data);
+  spi_rise_count = 0;
+  fork
+    begin
+      if (edge_index > 0)
+        wait (spi_rise_count == edge_index && spi_sclk === 1'b1);
+      else
+        wait (spi_cs_n === 1'b0);
+      #(delay_ns);
+      if (run)
+        restart_clocks(1'b1);
+      else
+        stop_clocks();
+    end
+    spi_request(write, address, data, edges, high_ns, read_data);
+  join
+endtask
+
+task automatic hold_check(input logic [6:0] address, input logic [31:0] expected, input string what);
+  logic [31:0] data;
+  spi_read(address, data);
+  if (data !== expected)
+    fail($sformatf("%s: register 0x%02h reads %08h, expected %08h", what, address, data, expected));
+endtask
+
+// a waiting request keeps its own direction, address and data while the next frame is shifted
+task automatic held_request_fields();
+  logic [31:0] ignored;
+
+  // waiting write, then a write cut after 20 edges
+  spi_write(blm_pkg::REG_IRQ_ENABLE, 32'h0);
+  spi_write(blm_pkg::REG_TURN_LENGTH, 32'd64);
+  clock_change_frame(1'b1, blm_pkg::REG_IRQ_ENABLE, 32'h0000_40F4, 48, 0.0, 0, HOLD_STOP_NS, 1'b0, ignored);
+  spi_cut(1'b1, blm_pkg::REG_TURN_LENGTH, 32'd100, 20, 500.0);
+  restart_clocks(1'b1);
+  wait_cycles(HOLD_RUN_CYCLES);
+  hold_check(blm_pkg::REG_IRQ_ENABLE, 32'h0000_40F4, "waiting write, then a cut write");
+  hold_check(blm_pkg::REG_TURN_LENGTH, 32'd64, "waiting write, then a cut write");
+
+  // waiting write, then a whole write in which clk runs again
+  spi_write(blm_pkg::REG_IRQ_ENABLE, 32'h0);
+  spi_write(blm_pkg::REG_TURN_LENGTH, 32'd64);
+  clock_change_frame(1'b1, blm_pkg::REG_IRQ_ENABLE, 32'h0000_40F4, 48, 0.0, 0, HOLD_STOP_NS, 1'b0, ignored);
+  clock_change_frame(1'b1, blm_pkg::REG_TURN_LENGTH, 32'd100, 48, 0.0, HOLD_RESTART_EDGE, 0.0, 1'b1, ignored);
+  wait_cycles(HOLD_RUN_CYCLES);
+  hold_check(blm_pkg::REG_IRQ_ENABLE, 32'h0000_40F4, "waiting write, then a whole write");
+  hold_check(blm_pkg::REG_TURN_LENGTH, 32'd100, "waiting write, then a whole write");
+
+  // waiting read, then a write cut after 20 edges. The last data written is 64, which a read turned into
+  // a write would put into IRQ_ENABLE
+  spi_write(blm_pkg::REG_IRQ_ENABLE, 32'h0);
+  spi_write(blm_pkg::REG_TURN_LENGTH, 32'd64);
+  clock_change_frame(1'b0, blm_pkg::REG_ID, 32'h0, 48, 0.0, 4, 0.0, 1'b0, ignored);
+  spi_cut(1'b1, blm_pkg::REG_IRQ_ENABLE, 32'h0000_1111, 20, RESET_MIN_NS);
+  restart_clocks(1'b1);
+  wait_cycles(HOLD_RUN_CYCLES);
+  hold_check(blm_pkg::REG_IRQ_ENABLE, 32'h0, "waiting read, then a cut write");
+  hold_check(blm_pkg::REG_TURN_LENGTH, 32'd64, "waiting read, then a cut write");
+  hold_check(blm_pkg::REG_ID, blm_pkg::CHIP_ID, "waiting read, then a cut write");
+  spi_write(blm_pkg::REG_TURN_LENGTH, 32'(blm_pkg::TURN_DEFAULT));
+endtask
+
+// a read made while a write waits cancels both, so it shifts out 0 and the write is never executed
+task automatic cancelling_read();
+  logic [31:0] data;
+  logic [31:0] ignored;
+  spi_write(blm_pkg::REG_IRQ_ENABLE, 32'h0000_5A5A);
+  hold_check(blm_pkg::REG_IRQ_ENABLE, 32'h0000_5A5A, "before the cancelling read");
+  clock_change_frame(1'b1, blm_pkg::REG_IRQ_ENABLE, 32'h0000_0F0F, 48, 0.0, 0, HOLD_STOP_NS, 1'b0, ignored);
+  spi_frame(1'b0, blm_pkg::REG_MEM_DATA, 32'h0, data);
+  if (data !== 32'h0)
+    fail($sformatf("a MEM_DATA read that cancelled a waiting write shifted out %08h, expected 0", data));
+  restart_clocks(1'b1);
+  wait_cycles(HOLD_RUN_CYCLES);
+  hold_check(blm_pkg::REG_IRQ_ENABLE, 32'h0000_5A5A, "write cancelled by a read");
+  spi_write(blm_pkg::REG_IRQ_ENABLE, 32'h0);
+endtask
+
 task automatic run_spi();
   logic [31:0] data;
   logic [31:0] counter;
@@ -361,4 +448,8 @@ task automatic run_spi();
   spi_write(blm_pkg::REG_TRIP + 7'd5, 32'hFFFF_FFF5);
   spi_check(blm_pkg::REG_TRIP + 7'd5, 32'hFFFF_FFFF, 32'h0000_000A);
   spi_check(blm_pkg::REG_STATUS, 32'(status_bit(blm_pkg::ST_TRIP)), 32'(status_bit(blm_pkg::ST_TRIP)));
+
+  // requests that wait while clk is stopped
+  held_request_fields();
+  cancelling_read();
 endtask

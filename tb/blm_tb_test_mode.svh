@@ -380,6 +380,65 @@ task automatic exit_reset_selected(input int index, input string name, input bit
   exit_result(name, 11'd0, words, 1, "");
 endtask
 
+// rst_n in test mode with every clock stopped, then the first frame after the exit shifted with clk still
+// stopped, with spi_cs_n high at the exit or falling with test_mode. The core leaves reset only when clk
+// starts, after the frame has made its request.
+localparam real TEST_CLOCK_NS = 50.0;
+localparam int EXIT_RESET_TRIALS = 4;
+localparam int EXIT_TEST_FRAMES = 2;
+real exit_reset_low_ns [EXIT_RESET_TRIALS] = '{100.0, 200.0, 150.0, 100.0};
+// from the rise of spi_cs_n at the end of the frame to the start of clk
+real exit_reset_start_ns [EXIT_RESET_TRIALS] = '{100.0, 600.0, 1300.0, 2000.0};
+
+task automatic exit_reset_stopped_clock(input int trial);
+  logic [31:0] value;
+  logic [31:0] data;
+  logic [31:0] ignored;
+  real functional_period;
+  bit select_at_exit;
+  string select;
+  value = 32'h0000_40F0 | 32'(trial + 1);
+  select_at_exit = trial % 2 == 1;
+  select = select_at_exit ? "falling with test_mode" : "high at the exit";
+  functional_period = period_ns;
+
+  // a frame in operation, then frames in test mode at the test clock
+  spi_write(blm_pkg::REG_IRQ_ENABLE, 32'h0000_0A0A);
+  stop_clocks();
+  test_mode = 1'b1;
+  period_ns = TEST_CLOCK_NS;
+  for (int frame = 0; frame < EXIT_TEST_FRAMES; frame++) begin
+    shift_test_frame(blm_pkg::REG_IRQ_ENABLE, 32'h0000_0505 + 32'(frame));
+    wait_cycles(EXIT_CLOCK_EDGES);
+    stop_clocks();
+  end
+
+  // rst_n and the exit with every clock stopped
+  rst_n = 1'b0;
+  #(exit_reset_low_ns[trial]);
+  rst_n = 1'b1;
+  #(RESET_MIN_NS);
+  period_ns = functional_period;
+  test_mode = 1'b0;
+  if (select_at_exit)
+    exit_frame(1'b1, blm_pkg::REG_IRQ_ENABLE, value, 0, ignored);
+  else begin
+    #(RESET_MIN_NS);
+    spi_write(blm_pkg::REG_IRQ_ENABLE, value);
+  end
+
+  // both frames end two half periods after spi_cs_n rises
+  #(exit_reset_start_ns[trial] - 2.0 * SPI_HALF_NS);
+  restart_clocks(1'b0);
+  wait_cycles(EXIT_CHECK_CYCLES);
+  spi_read(blm_pkg::REG_IRQ_ENABLE, data);
+  exit_reset_written: assert (data === value)
+    $display("test_mode_exit rst_n with clocks stopped, trial %0d: written", trial);
+  else
+    fail($sformatf("exit after rst_n, trial %0d: IRQ_ENABLE reads %08h, expected %08h (spi_cs_n %s, clk %.0f ns later)",
+                   trial, data, value, select, exit_reset_start_ns[trial]));
+endtask
+
 task automatic run_test_mode_exit();
   stop_segment();
   stop_clocks();
@@ -400,4 +459,7 @@ task automatic run_test_mode_exit();
   exit_scan_enable(11, "scan_en high across spi_cs_n high in test mode");
   exit_reset_selected(12, "rst_n with spi_cs_n low in test mode", 1'b1);
   exit_reset_selected(13, "rst_n with spi_cs_n low before test mode", 1'b0);
+  for (int trial = 0; trial < EXIT_RESET_TRIALS; trial++)
+    exit_reset_stopped_clock(trial);
+  spi_write(blm_pkg::REG_IRQ_ENABLE, 32'h0);
 endtask
