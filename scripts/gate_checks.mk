@@ -4,6 +4,8 @@
 GATE_EQUIV_DIR ?= $(BUILD)/gate_equiv
 GATE_EQUIV_UNITS := tests/cases/gate_equiv_units.txt
 RELEASE_1_1 := 943b643
+# later functional changes of the RTL, applied to release 1.1's before the gates are compared
+RELEASE_1_1_CHANGES := 749e6a8
 RELEASE_1_1_PATCH := eco/release_1_1.patch
 GATE_EQUIV_BUDGET_S ?= 600
 
@@ -16,7 +18,7 @@ gate-equiv:
 
 # written from git, so run it in a checkout, after the RTL has been committed
 release-1-1-patch:
-	scripts/release_patch.sh $(RELEASE_1_1) 1.1 > $(RELEASE_1_1_PATCH).next
+	scripts/release_patch.sh $(RELEASE_1_1) 1.1 $(RELEASE_1_1_CHANGES) > $(RELEASE_1_1_PATCH).next
 	mv $(RELEASE_1_1_PATCH).next $(RELEASE_1_1_PATCH)
 
 # The RTL engineers' patches, and one that breaks a port check of the lane, which must fire too.
