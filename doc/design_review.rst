@@ -322,6 +322,56 @@ sign-off checks by their name in the sign-off command.
        at the 50 ns test clock, or with ``clk`` stopped low.
      - the testbench's assertion on ``spi_cs_n`` in test mode; sign-off
        ``slack`` in the ``scan`` mode
+   * - S17
+     - A request waiting for ``clk`` took the direction and address of the
+       next frame, which the SPI target loaded at the 8th edge of every frame,
+       and a whole frame also its data. A write of IRQ_ENABLE waiting with
+       ``clk`` stopped, then a write of TURN_LENGTH cut after 20 edges, wrote
+       IRQ_ENABLE's data into TURN_LENGTH; a waiting read of ID followed by a
+       cut write became a write of the last data held.
+     - high
+     - Release 2.1: the frame's direction and address go to a frame header,
+       and the held fields load only at a request edge with no request
+       waiting.
+     - ``spi`` (a waiting write followed by a cut write and by a whole write
+       during which ``clk`` runs again, and a waiting read followed by a cut
+       write, each reading back both registers)
+   * - S18
+     - A read whose request cancelled a waiting one shifted out the last
+       answer, since the shifter took read data whenever the synchronized
+       answer equalled the toggle, which also holds after a cancel.
+     - medium
+     - Release 2.1: a read frame takes read data only when its own request
+       was made with none waiting.
+     - ``spi`` (a MEM_DATA read that cancels a waiting write shifts out 0,
+       and the write is not executed)
+   * - S19
+     - After ``rst_n`` with ``clk`` stopped, a whole frame shifted before
+       ``clk`` started was dropped. The register file took the request toggle
+       as answered for three cycles after its reset, which hid a random
+       toggle in simulation and dropped a real one in the chip.
+     - high
+     - Release 2.1: the register file takes every toggle that differs from
+       the last one taken. The testbench gives the SPI reset hold an edge at
+       the start of every run, which a simulation from random register
+       values needs.
+     - ``reset`` (a write 300 ns after ``rst_n`` with every clock stopped);
+       sign-off ``gatesim`` (every run from random starts)
+   * - S20
+     - After an ``rst_n`` in test mode with the clocks stopped, the first
+       frame after the exit, shifted with ``clk`` stopped, was dropped in
+       every trial. The core's reset synchronizer, cleared by ``rst_n`` and
+       not clocked since, holds the core in reset again when ``test_mode``
+       falls, and the register file's window after reset answered the
+       waiting request.
+     - high
+     - Release 2.1, as S19.
+     - ``test_mode`` (four trials, ``spi_cs_n`` high at the exit or falling
+       with ``test_mode``, ``clk`` starting 100 ns to 2 us after the frame)
+
+S17 to S20 are faults of the request handshake between the SPI target and
+the register file, found in release 2.0's RTL after its layout. Release 2.1
+mends them in the RTL of record, on a new layout run.
 
 The review of the S12 fix also found no fault in the ways into and out of
 test mode other than S14, in scan shift and capture, in the functional and
