@@ -599,7 +599,7 @@ chain shifts by exactly its length.
    * - 0
      - ``scan_in[0]`` (N03)
      - ``scan_out[0]`` (E11)
-     - 5,008
+     - 5,016
      - 3
      - 2
    * - 1
@@ -611,7 +611,7 @@ chain shifts by exactly its length.
 
 To shift, hold ``scan_en`` high and run ``clk`` at up to 20 MHz, the
 frequency of the ``scan`` constraints. Each rising edge shifts both chains by
-one flop, so a load or an unload takes 5,008 cycles, 250.4 us at 20 MHz. The
+one flop, so a load or an unload takes 5,016 cycles, 250.8 us at 20 MHz. The
 tester changes ``scan_in`` and ``scan_en`` 0 to 10 ns after the rising edge of
 ``clk`` (see Port timing). ``scan_out`` is valid between the earliest and the
 latest output of the ``scan`` mode in the Port timing table. The hold margins
@@ -697,7 +697,7 @@ these steps.
    own sign-off configuration, whose frozen table keeps the ports, pins,
    outline, placement, clock tree and every layer below Metal1.
 
-Release 2.0's final database is frozen at release, and one change follows
+Release 2.1's final database is frozen at release, and one change follows
 these steps on it: the permit force, which adds CONTROL[2] to force both
 permits low, built by ``make eco-layout``. Its cells and groups are given in
 the Outwash-BLM specification (Metal-only ECO, Permit force) and in the ECO's
@@ -706,13 +706,15 @@ of some cells along the core's east edge, so a change leaves them whole, and
 the permit force takes groups of the next column.
 
 The permit force routes 18 nets again, leaves every base layer
-identical to release 2.0's GDS (21 base layers identical, no cell added, removed, moved or resized), and its sign-off finds no cell
+identical to release 2.1's GDS (21 base layers identical, no cell added, removed, moved or resized), and its sign-off finds no cell
 added, removed, moved or resized. A further change must leave the used cells
 alone, which the map marks, and take free groups that keep every cell within
 reach.
 
 In release 1.1 the test-mode exit was also a change of this kind, on release
-1.0's layout. From release 2.0 on it is part of the RTL of record.
+1.0's layout. From release 2.0 on it is part of the RTL of record. The SPI
+request change of release 2.1 (SPI and register file) added registers, so it
+was laid out anew rather than made from spares.
 
 Errata
 ------
@@ -731,6 +733,20 @@ Errata
        of record from 2.0 on (Outwash-BLM specification, SPI and register
        file). In test mode ``spi_cs_n`` now changes within 10 ns after a
        falling edge of ``clk``.
+   * - S17 and S18, frames while an SPI request waits for ``clk``
+     - 1.0 to 2.0: a frame shifted while a request waits with ``clk``
+       stopped gives the waiting request its own direction and address, and
+       a whole one its data; a read that cancels a waiting request returns the
+       last answer. Let ``clk`` run five edges after each request edge
+     - fixed in 2.1, in the RTL of record (Outwash-BLM specification, SPI and
+       register file)
+   * - S19 and S20, a frame before the core leaves reset
+     - 1.0 to 2.0: a request made while the core domain is in reset with
+       ``clk`` stopped, after ``rst_n`` or on leaving test mode after an
+       ``rst_n`` in test mode, is dropped. Let ``clk`` make six edges after
+       ``rst_n`` rises, or after ``test_mode`` falls, before the frame's
+       request edge
+     - fixed in 2.1, in the RTL of record
 
 Known limitations
 -----------------
@@ -762,11 +778,13 @@ project's records list, and each row can be removed or changed on its own.
        permit-force ECO's they ran to the end with no marker
      - run record Release 2.0
    * - RTL simulation from a random state
-     - The lane's port assertions are evaluated at every clock edge while
-       reset is high, so an RTL simulation that starts from random register
-       values and clocks before asserting reset reports them. Every run of the
-       project asserts reset first.
-     - the project's status, Open items
+     - The SPI domain has no clock while ``rst_n`` is low, and the lane's port
+       assertions are evaluated at every clock edge while reset is high, so a
+       simulation from random register values must give every asynchronous
+       reset an edge before the first clock edge. The testbench pulses
+       ``spi_cs_n`` with ``rst_n`` high and then lowers ``rst_n``, and every
+       run passes from random starts.
+     - run record Release 2.1
    * - ECO wiring
      - The sign-off counts every net whose wiring differs from the frozen
        layout, and ``make eco-nets`` lists them: those that the ECO
@@ -774,7 +792,7 @@ project's records list, and each row can be removed or changed on its own.
        keep their connections. The ECO routes 18 nets again.
      - run record Release 2.0
    * - scan test time
-     - The chains hold 5,008 and 4,963 flops against the 4,000 planned, so one
+     - The chains hold 5,016 and 4,963 flops against the 4,000 planned, so one
        load takes 250 us at 20 MHz. The two scan pads fix the chain count,
        and the test time is accepted.
      - Outwash-BLM design review, S9
@@ -821,7 +839,7 @@ Hand-off views
 
 ``make eco-layout`` writes the permit-force ECO's GDS, both netlists and its
 spare-cell map into ``build/views/eco`` under the same names, and ``make
-eco-signoff`` adds its base-layer XOR result against release 2.0's GDS
+eco-signoff`` adds its base-layer XOR result against release 2.1's GDS
 (``outwash_blm_xor.txt``).
 ``make views-checksums`` prints the size and SHA-256 of every built view. The
 GDS is written without time stamps, so every view, the GDS included, repeats

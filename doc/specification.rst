@@ -640,7 +640,7 @@ synchronizer.
      - Segments
      - Lockup latches
    * - 0
-     - 5,008
+     - 5,016
      - 3
      - 2
    * - 1
@@ -1403,14 +1403,14 @@ hand-off views.
 Metal-only ECO
 --------------
 
-Release 2.0's final database is made by the layout stages from the RTL of
+Release 2.1's final database is made by the layout stages from the RTL of
 record and is frozen at release. The permit force is the one metal-only ECO on
 it. The ECO is a script that reconnects spare cells, adds, removes, moves and
 resizes no cell, routes only the touched nets again and makes its GDS by the
 same merge, seal ring and fill. A project script compares every base layer of
 the ECO's GDS with the frozen database's by XOR. The ECO's sign-off
 configuration has the same limits and the same power goal, a frozen table
-against release 2.0's database that keeps ports, pins, outline, placement,
+against release 2.1's database that keeps ports, pins, outline, placement,
 clock tree and every layer below Metal1, and goals of no cell added, removed,
 moved or resized. The spare flops stay sinks of the core clock tree, so that
 the ECO's new register adds no sink to a leaf that the frozen table keeps.
@@ -1424,7 +1424,10 @@ Release 1.1 was release 1.0's layout with the test-mode exit (SPI and register
 file) made as a metal-only ECO from two spare cells, and the permit force on
 top (run record Release 1.1). In release 2.0 the test-mode exit is part of the
 RTL of record and is laid out with it, and the flow no longer rebuilds
-release 1.0.
+release 1.0. Release 2.1 is a new layout of release 2.0's RTL with the SPI
+request change (SPI and register file, design review S17 to S20), by the same
+flow, and the permit force is made on it by the same script. The flow no
+longer rebuilds release 2.0, which is rebuilt from its own commit.
 
 Permit force
 ~~~~~~~~~~~~
@@ -1439,7 +1442,7 @@ as 1 now removes both permits. The RTL and testbench change is a patch
 The copy's own synthesis is the reference for the ECO's equivalence check, and
 its testbench checks the bit at the end of the ``clear`` run.
 
-The ECO script works on release 2.0's final database and moves no cell. It
+The ECO script works on release 2.1's final database and moves no cell. It
 takes the write strobe of CONTROL from the netlist, as the select that holds
 CONTROL[1], and builds the new register from a spare flop, reset from the
 nearest leaf of the register file's reset tree that has a load to spare under
@@ -1451,7 +1454,7 @@ cell.
 The cells that the ECO uses, their groups and the distance of each permit's
 group from its register are those of the spare-cell map of the ECO.
 
-.. list-table:: Spare cells of the permit force on release 2.0
+.. list-table:: Spare cells of the permit force on release 2.1 (distances from the register to the group's multiplexer, Manhattan)
    :header-rows: 1
 
    * - Cell
@@ -1464,11 +1467,11 @@ group from its register are those of the spare-cell map of the ECO.
      - ``spare_6_7``
      - the register's hold: the new value on CONTROL's write strobe
    * - ``spare_10_11_buf_1``, ``spare_10_11_mux``
-     - ``spare_10_11``, 161 um from ``permit_a``'s register
+     - ``spare_10_11``, 148 um from ``permit_a``'s register
      - CONTROL[2] to the select of the multiplexer that forces ``permit_a``'s
        next state low
    * - ``spare_9_10_buf_1``, ``spare_9_10_mux``
-     - ``spare_9_10``, 277 um from ``permit_b``'s register
+     - ``spare_9_10``, 259 um from ``permit_b``'s register
      - the same for ``permit_b``
 
 
