@@ -579,7 +579,7 @@ Scan
 ~~~~
 
 Every flop whose clock comes from the ``clk`` pad or from a test clock
-multiplexer is a scan flop, 9,971 in all, stitched into two chains. The SPI
+multiplexer is a scan flop, 9,979 in all, stitched into two chains. The SPI
 reset-hold flop and the 145 spare flops are in no chain, so the permit
 force's register, a spare flop, is not loaded by scan and the chains keep
 their length. Each chain starts

@@ -616,7 +616,7 @@ Scan chains
 -----------
 
 Every flop whose clock comes from the ``clk`` pad or from a test clock mux is
-replaced by its scan twin after the floorplan, 9,971 flops in all. The SPI
+replaced by its scan twin after the floorplan, 9,979 flops in all. The SPI
 reset-hold flop, clocked by ``spi_cs_n``, stays out of the chains. The chains
 are stitched by location after a first global placement. The flops of one
 clock domain (one root and one edge, six domains in all) stay together. The
@@ -684,7 +684,7 @@ The requirements planned about 32,000 placed cells. The short window's depth is
 because the first synthesis at 12 gave 43,067 cells. The sign-off counts the
 netlist without the 14 supply pads and the memories. The three tables below
 are written by ``make census`` from the final DEF and the synthesized netlist
-of release 2.0 (run record Release 2.0).
+of release 2.1 (run record Release 2.1).
 
 Every instance of the final database falls in exactly one class, which the
 census finds from the name that the flow gives it. Synthesized cells keep
@@ -705,14 +705,14 @@ end-cap cells, so that class is empty.
      - Cells
      - Area (um2)
    * - synthesized gates
-     - 22,193
-     - 209,082
+     - 21,688
+     - 204,140
    * - flops with scan
-     - 9,970
-     - 633,295
+     - 9,979
+     - 633,931
    * - flops without scan
      - 1
-     - 49
+     - 51
    * - scan lockup latches
      - 4
      - 116
@@ -723,35 +723,35 @@ end-cap cells, so that class is empty.
      - 23
      - 1,043
    * - clock tree buffers
-     - 2,700
-     - 61,065
+     - 2,734
+     - 61,666
    * - memory clock buffers
-     - 113
-     - 1,640
+     - 104
+     - 1,510
    * - hold buffers
-     - 1,500
-     - 15,923
+     - 1,566
+     - 16,839
    * - repair buffers
-     - 8,052
-     - 62,063
+     - 7,939
+     - 62,499
    * - remapped gates
-     - 745
-     - 6,679
+     - 1,367
+     - 12,360
    * - spare cells
      - 1,595
      - 19,732
    * - tie cells
-     - 927
-     - 6,728
+     - 929
+     - 6,742
    * - antenna diodes
-     - 12
-     - 65
+     - 20
+     - 109
    * - tap and end cells
      - 0
      - 0
    * - **placed standard cells**
-     - **48,107**
-     - **1,025,871**
+     - **48,221**
+     - **1,029,128**
    * - pad cells
      - 69
      - 993,600
@@ -765,11 +765,11 @@ end-cap cells, so that class is empty.
      - 10
      - 971,057
    * - decap
-     - 68,056
-     - 826,563
+     - 67,798
+     - 824,614
    * - fill
-     - 55,612
-     - 551,028
+     - 55,710
+     - 549,720
 
 .. list-table:: From the netlist to the final database
    :header-rows: 1
@@ -778,17 +778,17 @@ end-cap cells, so that class is empty.
      - Cells
      - Area (um2)
    * - synthesized standard cells
-     - 34,078
-     - 719,420
+     - 34,173
+     - 720,068
    * - flops replaced by their scan twins
      - 0
-     - +144,834
+     - +145,016
    * - gates resized by repair
      - 0
-     - +622
-   * - removed by repair (850 buffers, 328 inverters, 462 gates)
-     - -1,640
-     - -14,047
+     - +664
+   * - removed by repair (758 buffers, 500 inverters, 973 gates)
+     - -2,231
+     - -19,222
    * - scan lockup latches added
      - +4
      - +116
@@ -796,32 +796,32 @@ end-cap cells, so that class is empty.
      - +23
      - +1,043
    * - clock tree buffers added
-     - +2,700
-     - +61,065
+     - +2,734
+     - +61,666
    * - memory clock buffers added
-     - +113
-     - +1,640
+     - +104
+     - +1,510
    * - hold buffers added
-     - +1,500
-     - +15,923
+     - +1,566
+     - +16,839
    * - repair buffers added
-     - +8,052
-     - +62,063
+     - +7,939
+     - +62,499
    * - remapped gates added
-     - +745
-     - +6,679
+     - +1,367
+     - +12,360
    * - spare cells added
      - +1,595
      - +19,732
    * - tie cells added
-     - +925
-     - +6,713
+     - +927
+     - +6,728
    * - antenna diodes added
-     - +12
-     - +65
+     - +20
+     - +109
    * - **placed standard cells**
-     - **48,107**
-     - **1,025,871**
+     - **48,221**
+     - **1,029,128**
 
 A gate that synthesis left without a name is counted with the unit of the
 nearest named register or net that it feeds, and a gate that feeds only pads
@@ -836,85 +836,85 @@ or memories with the nearest unit that feeds it.
      - Other cells
      - Area (um2)
    * - range merge
-     - 4,078
+     - 4,168
      - 350
-     - 3,728
-     - 52,915
+     - 3,818
+     - 53,697
    * - short window
-     - 2,636
+     - 2,618
      - 1,104
-     - 1,532
-     - 68,918
+     - 1,514
+     - 68,697
    * - long window
-     - 2,255
+     - 2,261
      - 326
-     - 1,929
-     - 34,942
+     - 1,935
+     - 34,633
    * - cascade
-     - 9,718
-     - 2,494
-     - 7,224
-     - 190,046
+     - 9,785
+     - 2,496
+     - 7,289
+     - 190,200
    * - threshold
-     - 3,155
+     - 3,144
      - 2,492
-     - 663
-     - 129,623
+     - 652
+     - 129,563
    * - compare
-     - 4,794
+     - 4,750
      - 90
-     - 4,704
-     - 48,185
+     - 4,660
+     - 48,069
    * - lane ports and diagnostic reads
-     - 1,406
+     - 1,395
      - 348
-     - 1,058
-     - 27,214
+     - 1,047
+     - 27,138
    * - capture
      - 79
      - 76
      - 3
      - 3,741
    * - FIFOs
-     - 1,695
+     - 1,713
      - 1,340
-     - 355
-     - 69,883
+     - 373
+     - 70,065
    * - slot timer
-     - 494
+     - 468
      - 84
-     - 410
-     - 7,793
+     - 384
+     - 7,626
    * - register file
-     - 2,241
-     - 641
-     - 1,600
-     - 46,748
+     - 2,240
+     - 639
+     - 1,601
+     - 46,570
    * - SPI
-     - 292
-     - 82
-     - 210
-     - 5,841
+     - 331
+     - 91
+     - 240
+     - 6,575
    * - memory BIST
-     - 1,124
+     - 1,107
      - 500
-     - 624
-     - 30,696
+     - 607
+     - 30,585
    * - permit
-     - 83
+     - 87
      - 34
-     - 49
-     - 2,143
+     - 53
+     - 2,183
    * - resets, test clock muxes and gates
-     - 28
+     - 27
      - 10
-     - 18
-     - 733
+     - 17
+     - 726
    * - **standard cells**
-     - **34,078**
-     - **9,971**
-     - **24,107**
-     - **719,420**
+     - **34,173**
+     - **9,980**
+     - **24,193**
+     - **720,068**
    * - memories
      - 10
      -

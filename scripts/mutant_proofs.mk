@@ -10,7 +10,7 @@ MUTANT_CORE_CLOCKS := clk,fe_a_clk,fe_b_clk,spi_sclk
 # Release 2.0's survivors 7 (the DRAIN decode) and 28 (a staged bound's gate enable); release 1.x's
 # survivor 27 (the scan-out gate) is caught by release 2.0's benches. Survivor 2 (the cascade
 # engine's slot_on_q without its reset) differs at blm_cascade's ports, where no clear pass need
-# follow a reset, so it has no proof here (see signoff/pending).
+# follow a reset, so it has no proof here.
 MUTANT_CASES := \
 	mutant_08_drain_state/blm_slot_timer/clk/equal \
 	caught_102_drain_done/blm_slot_timer/clk/differ \
