@@ -32,10 +32,10 @@ The core grid was sized for 150 mW (125 mA), a vectorless estimate of the
 placed design, which puts about 25 mA on each core supply pad. The heaviest
 draw that the requirements define, every channel in the top range while an
 energy step reloads the threshold cache and the level-9 window rolls over, is
-made by the testbench's workload run. On release 2.0's final database the
-sign-off gives 39.91 mW and a static drop of 0.287 % (3.4 mV) over
-the run's 10 us window around it, and 61.83 mW and 0.383 % (4.6 mV) over
-its highest 1 us slice (run record Release 2.0). Release 1.1 gave 59.2 mW and
+made by the testbench's workload run. On release 2.1's final database the
+sign-off gives 39.93 mW and a static drop of 0.287 % (3.4 mV) over
+the run's 10 us window around it, and 62.11 mW and 0.386 % (4.6 mV) over
+its highest 1 us slice (run record Release 2.1). Release 1.1 gave 59.2 mW and
 0.363 % over the window, and 75.9 mW and 0.441 % over the slice. The core
 supply should be planned for the slice's figure, which may not exceed release
 1.1's 75.9 mW, about 63 mA or 13 mA on each core supply pad. While the chip was
@@ -751,7 +751,7 @@ Errata
 Known limitations
 -----------------
 
-The items below stand as of release 2.0 (run record Release 2.0). Each is a pending item of the sign-off or a miss that the
+The items below stand as of release 2.1 (run record Release 2.1). Each is a pending item of the sign-off or a miss that the
 project's records list, and each row can be removed or changed on its own.
 
 .. list-table::
@@ -760,23 +760,22 @@ project's records list, and each row can be removed or changed on its own.
    * - Item
      - State
      - Recorded in
-   * - mutant score of the design (the ECO's patched testbench catches 26 of
-       30 and passes)
-     - 25 of 30 caught over all modules against at least 26, and 20 of 20 in control logic, on release 2.0's draw (pending, tool row); three of its five survivors rest on arguments (slot_on_q without its reset and the two test-mode reset bypasses) and two stay undecided in the proofs that stand in (the DRAIN decode and a staged bound's enable term). The sign-off's proofs stop at a fixed CPU limit
-       that its patience setting does not raise, so survivors that change no
-       output are not replaced. ``make mutant-proofs`` stands in with proofs
-       of its own (Outwash-BLM specification, Verification).
-     - pending in the sign-off of the design, as a row of the tool's
+   * - mutant survivors
+     - The sign-off's mutant check passes with 26 of 30 caught over all
+       modules and 20 of 20 in control logic. Its four survivors (a register
+       whose reset changes no output, the DRAIN decode, a test-mode reset
+       bypass and a staged bound's enable term) have no test that catches
+       them; ``make mutant-proofs`` proves two of release 2.0's kinds equal.
+     - run record Release 2.1
    * - extra DRC rules
      - The kit's extra DRC rules are left out of the sign-off runs, as its
-       release bars leave them out for a block of over 10,000 cells. They
-       run twice in a configuration of their own, on the first routed and
-       filled GDS and on the GDS to be frozen. On release 1.1's GDS they found
+       release bars leave them out for a block of over 10,000 cells, and run
+       in a configuration of their own. On release 1.1's GDS they found
        ``Slt.c`` on the ten supply feeds (fixed at the cause, the feeds are
-       now fingers of at most 30 um); on the first GDS of the new layout the
-       machine's memory limit stopped them; on the frozen GDS and on the
-       permit-force ECO's they ran to the end with no marker
-     - run record Release 2.0
+       now fingers of at most 30 um). On release 2.0's frozen GDS and its
+       ECO's, and on release 2.1's frozen GDS, they ran to the end with no
+       marker; on release 2.1's ECO GDS they were stopped for time
+     - run records Release 2.0 and Release 2.1
    * - RTL simulation from a random state
      - The SPI domain has no clock while ``rst_n`` is low, and the lane's port
        assertions are evaluated at every clock edge while reset is high, so a
@@ -790,7 +789,7 @@ project's records list, and each row can be removed or changed on its own.
        layout, and ``make eco-nets`` lists them: those that the ECO
        reconnected and neighbours that the router moved to make room, which
        keep their connections. The ECO routes 18 nets again.
-     - run record Release 2.0
+     - run record Release 2.1
    * - scan test time
      - The chains hold 5,016 and 4,963 flops against the 4,000 planned, so one
        load takes 250 us at 20 MHz. The two scan pads fix the chain count,
@@ -801,8 +800,8 @@ project's records list, and each row can be removed or changed on its own.
        threshold and cascade memories, which only the coincidence of the
        heaviest draw wakes, at 0.1 mW, since it takes a memory's access power
        from the state of its pins over the time analysed. The highest 1 us
-       slice, analysed apart, gives 61.83 mW against
-       39.91 mW over the window, and the core supply is to be
+       slice, analysed apart, gives 62.11 mW against
+       39.93 mW over the window, and the core supply is to be
        planned for it.
      - Outwash-BLM specification, Heaviest draw
 

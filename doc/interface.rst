@@ -741,11 +741,11 @@ Memory BIST
 A write of 1 to BIST.START removes both permits, takes the lanes out of run,
 clears BIST.done and BIST.pass, and runs March C- on all ten memories through
 their BIST ports at the core clock. The March starts once no clear pass,
-reload or re-comparison has run for 32 cycles. From the edge at which the START write takes
-effect to the fall of BIST.running takes 5,163 cycles (42.9 us) when no clear pass, reload or
-re-comparison runs at the start. At the end,
-BIST.running falls, BIST.done and STATUS.BIST_DONE are set, BIST.pass is 1 if
-no memory failed, and a clear pass follows. Every word of all ten memories is
+reload or re-comparison has run for 32 cycles. From the edge at which the
+START write takes effect to the fall of BIST.running takes 5,163 cycles
+(42.9 us) when no clear pass, reload or re-comparison runs at the start. At
+the end, BIST.running falls, BIST.done and STATUS.BIST_DONE are set, BIST.pass
+is 1 if no memory failed, and a clear pass follows. Every word of all ten memories is
 zero after BIST, the thresholds included, while the threshold cache keeps its
 values.
 

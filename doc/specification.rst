@@ -1212,23 +1212,29 @@ reported beside it with its own change, and it must not rise above release
    * - Figure
      - Release 1.1 (run record Release 1.1)
      - Release 2.0 (run record Release 2.0)
+     - Release 2.1 (run record Release 2.1)
    * - power over the 10 us window
      - 59.21 mW
      - 39.91 mW
+     - 39.93 mW
    * - static IR drop over the window, pads as the only sources
      - 0.363 % (4.4 mV)
+     - 0.287 % (3.4 mV)
      - 0.287 % (3.4 mV)
    * - power over the highest 1 us slice
      - 75.86 mW (960.2 to 961.2 us)
      - 61.83 mW (960.2 to 961.2 us)
+     - 62.11 mW (960.2 to 961.2 us)
    * - static IR drop over that slice
      - 0.441 % (5.3 mV)
      - 0.383 % (4.6 mV)
+     - 0.386 % (4.6 mV)
 
 At 1.25 times release 1.1's highest slice, 94 mW, the drop scaled to 0.55 %
 against the limit of 2 % (Power grid), and the design used 63 % of the grid's
-design value of 150 mW. Release 2.0's highest slice is lower, so that margin
-grows: at 1.25 times 61.83 mW the drop scales to 0.48 %.
+design value of 150 mW. The highest slices of releases 2.0 and 2.1 are lower,
+so that margin grows: at 1.25 times release 2.1's 62.11 mW the drop scales to
+0.48 %.
 
 The savings were judged before routing with ``make power-estimate``, which
 runs the workload on the netlist of the clock tree stage with placement
@@ -1393,9 +1399,9 @@ within 200 um of one with 40 um to spare for legalization. A grid point over a
 macro or halo moves its group to the nearest row, and a cell still out of reach
 gets a group of its own. Each group holds a ``sg13g2_dfrbp_1`` on the core
 clock, a NAND2, a NOR2, a MUX2, two inverters, two buffers and three tie
-cells, with all inputs tied. The final placement of release 2.0 has 145
+cells, with all inputs tied. The final placement of release 2.1 has 145
 groups, and the permit force uses cells of three of them. The farthest
-standard cell lies 177.2 um from a group that is left whole. Before detailed routing, decap
+standard cell lies 177.5 um from a group that is left whole. Before detailed routing, decap
 cells fill 60 % of the free row area, and the stage fails below 50 %. Filler
 cells take the rest. ``make views`` writes the spare-cell map with the other
 hand-off views.
@@ -1634,8 +1640,8 @@ utilization, decap share, spare-cell reach, TopMetal2 spacing, clock insertion
 and skew, the floorplan and scan targets, and the equivalence of the final
 netlist with the RTL with ``test_mode`` free, since the sign-off's check holds
 it at 0. The design review lists what each finding is covered by. The
-testbench passes all 18 runs on the RTL of release 2.0, which cover 99.1 % of
-its lines and 98.7 % of its branches (run record Release 2.0).
+testbench passes all 18 runs on the RTL of release 2.1, which cover 99.1 % of
+its lines and 98.9 % of its branches (run record Release 2.1).
 
 Clock gates
 ~~~~~~~~~~~
