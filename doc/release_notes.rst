@@ -1,6 +1,177 @@
 Outwash-BLM release notes
 =========================
 
+Release 2.1
+-----------
+
+Release 2.1 mends the SPI request handshake (design review S17 to S20) in the
+RTL of record, on a new layout by release 2.0's flow, with the same pinout,
+outline and settings. The permit force is made again as the one metal-only
+ECO, on release 2.1's frozen database.
+
+The figures of this release come from the release run (run record Release
+2.1) of commit c319442, from a clean checkout with the locked limits beside
+it: ``make signoff SIGNOFF_FLAGS="--record --release"``, whose two sign-off
+runs stopped with SIGNOFF ERROR (the command records only in a run of its
+own), then in the same build the sign-off with ``--record`` and with
+``--release`` on the design and on the ECO, ``make power-report``, ``make
+power-peak`` and ``make path-report``. The commits after it change documents,
+comments and records only. Release 2.1 is **signed off**: SIGNOFF PASS, also
+under the release bars. The permit-force ECO on it has SIGNOFF PASS; its run
+under the release bars did not finish before the records were closed.
+
+Changes
+~~~~~~~
+
+- RTL: the SPI target keeps the frame's direction and address in a frame
+  header and loads the held request only when none waits, so a waiting
+  request keeps its own fields (S17); a read frame takes read data only for
+  a request that it made with none waiting, so a read that cancels a waiting
+  request shifts out 0 (S18); the register file no longer takes the request
+  toggle as answered for three cycles after its reset, so a request made
+  while the core domain was in reset with ``clk`` stopped executes once
+  ``clk`` runs (S19, S20). Nine flops added, two removed.
+- Testbench: a test for each case in the ``spi``, ``reset`` and
+  ``test_mode`` runs, each failing on release 2.0's RTL; every run starts with
+  a select pulse and a falling edge of ``rst_n``, so that each asynchronous
+  reset sees an edge in a simulation from random register values.
+- Sign-off: the mutant check passes on the new draw, and its tool row is
+  removed.
+- ``make gate-equiv`` compares the clock gates with release 1.1's RTL with the
+  SPI request change applied to it.
+- Interface and specification: the outcome of each case, the crossing table,
+  and nine further statements corrected (the staged cascade word, the
+  re-comparison after a clear pass, reads of windows 0 to 2, GAIN_OFFSET
+  writes, the last pop after a SLOT_COUNT write or BIST START, a word whose
+  forwarded clock stops, the drain rate and repeated drops, BIST waiting for a
+  re-comparison, and a request pending when ``rst_n`` falls).
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 2.1
+     - Permit-force ECO on it
+   * - ``signoff run ... --record``
+     - **SIGNOFF PASS**, 30 passed
+     - **SIGNOFF PASS**, 30 passed
+   * - ``signoff run ... --release``
+     - **SIGNOFF PASS**, 31 passed
+     - not finished when the records were closed: 19 checks passed, none failed
+
+Both databases: power goal met (39.93 mW against 53.3 mW), die-area goal met,
+setup +0.452 ns, hold +0.071 ns, DRC 0, LVS passed, bench 18 of 18, coverage
+99.1 % of lines and 98.9 % of branches, gatesim 24 of 24, mutants 26 of 30
+(20 of 20 in control logic). The ECO's frozen table and cell goals passed (no
+cell added, removed, moved or resized; every base layer identical to release
+2.1's). The project's scan, BIST, four-state reset, permit, utilization,
+decap, spare, TopMetal2 and clock checks pass on both, and ``make
+equiv-final`` proves release 2.1's netlist equal to the RTL with
+``test_mode`` free. The kit's extra DRC rules, in their own configuration, ran
+to the end on the frozen GDS with no marker (the main rules' 745 ``Pad.fR``
+markers inside the kit's cells are not counted); on the ECO's GDS they were
+stopped for time.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Over the workload's window, 955.199 to 965.178 us, the sign-off gives
+39.93 mW on both databases, against the goal of 53.3 mW, and a drop of
+0.287 % (3.45 mV). Over the highest 1 us slice, 960.199 to 961.199 us
+(``make power-peak``), it gives 62.11 mW on release 2.1, against release
+1.1's 75.86 mW, and a drop of 0.386 % (4.64 mV); the slice was not analysed on
+the ECO. The project's own report gives 39.47 mW over the window and
+61.02 mW over that slice.
+
+Views
+~~~~~
+
+Built by the release run; the build of commit 749e6a8 gave the same SHA-256
+for the GDS (``43f35eb5...``), and the small views equal the committed ones
+under ``views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Bytes
+     - SHA-256
+   * - ``eco/outwash_blm.gds``
+     - 126,602,598
+     - ``d0879cc8733b73ee92f5402d322473a6f6473703563119b42edcf81efaaf8356``
+   * - ``eco/outwash_blm.v``
+     - 8,273,276
+     - ``b825cf088214db184accfe6dd4a79d399032f83f732da383fc7ebe5af7623470``
+   * - ``eco/outwash_blm_lvs.v``
+     - 16,787,931
+     - ``40d857f9988c4b0074c9490ef417826b4835483a9a72ab21a9787edb0acb343d``
+   * - ``eco/outwash_blm_spares.csv``
+     - 105,547
+     - ``6515b4e59fc9a8d8d2005a8fe2d7ffaeea4a5c18ca56b0146faf31179d37c9a7``
+   * - ``eco/outwash_blm_xor.txt``
+     - 516
+     - ``b6caaaadb91666f1d998ebc96204273b872f3aa3751269321dd28da4c341bc8c``
+   * - ``outwash_blm.gds``
+     - 126,594,484
+     - ``43f35eb5c43c994bf72fe4ab65ad3c43955cfc9c883b7d72368c666e7d4467e4``
+   * - ``outwash_blm.lef``
+     - 29,180
+     - ``ddbc761d2fdf4261e9e04b7fb32a5c1f805b47effd4d659b0310898b291003cb``
+   * - ``outwash_blm.v``
+     - 8,272,940
+     - ``3b8a64fffcf143a4878939d22554331d78fc375b7da95389250b4340b6748871``
+   * - ``outwash_blm_bist.sdc``
+     - 28,006
+     - ``a382a709ded242f61b21ded4f85b55626ef45ab3c0960f00c87f0a99c0c77f70``
+   * - ``outwash_blm_bist.txt``
+     - 202
+     - ``c14f3df248623e216d6aa7c2e731fbe404cba6b58c5bc9807a1dc15159c274ad``
+   * - ``outwash_blm_fast.lib``
+     - 243,953
+     - ``6681902d0a3aa72a9bb1316033a31e66c0360e9f2edd6b017a69030c8d25d47b``
+   * - ``outwash_blm_fast.spef``
+     - 76,901,468
+     - ``8a7bd7278a973a4c06fd2f529f8fa667e8698b682bd228ec6dac1f4156f31e01``
+   * - ``outwash_blm_func.sdc``
+     - 28,006
+     - ``0f3750dc347e1e7d28c2a87a355c303894c05dd9703a3caeb22c89805f250e81``
+   * - ``outwash_blm_lvs.v``
+     - 16,787,595
+     - ``e7df764c8f9ec27272da1ded78b7b625c456bc8c5bb90d448705be39358a8737``
+   * - ``outwash_blm_scan.sdc``
+     - 18,596
+     - ``f24f0779c11ded4f37f9bcd2610aaf9dd4d5ad3437e395f5552224de7e3dc7ef``
+   * - ``outwash_blm_scan.txt``
+     - 432
+     - ``55a64680b313c48f0330195d803819ec367e320179c338129e42bd532f97475a``
+   * - ``outwash_blm_slow.lib``
+     - 245,301
+     - ``feed5bd14931db914d384227cba7731623a810d49d9266ed05ddf5a4b2aa1684``
+   * - ``outwash_blm_slow.spef``
+     - 76,901,464
+     - ``c4514c1dec93aed7a240cdb570927a3afaca79c7557f223c0fff90dd9a3bf850``
+   * - ``outwash_blm_spares.csv``
+     - 105,475
+     - ``d411f30709c58824a7df841a887fec446cb21edef62787a30cbe90590cfb0736``
+   * - ``outwash_blm_typ.lib``
+     - 243,878
+     - ``ad650559c833c1cc5b00793194a5da07486ba15119a1ea41b50cc876f4a331a5``
+   * - ``outwash_blm_typ.spef``
+     - 76,901,467
+     - ``1711524ed01d667e5db95b44d454b8385bc72c7e81265bc4c2b783bfe8094a7d``
+
+Open items
+~~~~~~~~~~
+
+- The sign-off's equivalence holds ``test_mode`` at 0; ``make equiv-final``
+  stands in with it free.
+- Four mutant survivors have no new test (see the README).
+- The kit's extra DRC rules did not finish on the ECO's GDS, and the highest
+  1 us slice was not analysed on the ECO.
+
 Release 2.0
 -----------
 

@@ -167,3 +167,12 @@ parentheses; the rows before the frozen layout give only the second.
      - 0
      - 1.026
      - 11-release-2.0
+   * - release 2.1: the SPI request change (S17 to S20), release 2.0's flow, from a clean checkout
+     - GDS, full sign-off, record and release runs
+     - +0.452
+     - 0
+     - +0.071
+     - 48 (0 short)
+     - 0
+     - 1.029
+     - 12-release-2.1
