@@ -293,11 +293,11 @@ Release 2.1, ``signoff run signoff/outwash_blm.toml -j 8 --record`` (4,274 s):
    SIGNOFF PASS outwash_blm: 30 passed; not applicable: frozen, levels, faults, record
 
 The permit-force ECO, ``signoff run signoff/outwash_blm_eco.toml -j 4 --record``
-in its copy (6,244 s; the lock check has no locked limits beside the copy):
+in its copy (6,244 s; the lock check, N/A, has no locked limits beside the
+copy and is left out):
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  rebuilt      12 of 12 items passed, 1 s
    PASS  design       14 of 14 items passed, 4 s
    PASS  size         2 of 2 items passed, 15 s
@@ -377,11 +377,11 @@ against the rows just recorded (4,727 s):
 The permit-force ECO under the release bars, ``signoff run
 signoff/outwash_blm_eco.toml -j 8 --release`` in its copy, as it stood when
 the records were closed (41 minutes; drc, lvs, ir, gatesim, mutants, the
-timing constraints' checks and the record comparison had not reported):
+timing constraints' checks and the record comparison had not reported; the
+lock check, N/A, has no locked limits beside the copy and is left out):
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  rebuilt      12 of 12 items passed, 1 s
    PASS  design       14 of 14 items passed, 4 s
    PASS  size         2 of 2 items passed, 16 s
