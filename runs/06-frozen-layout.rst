@@ -32,7 +32,6 @@ passes.
    PASS  lvs          26 of 26 items passed
    PASS  drc          3 of 3 items passed
    OPEN  mutants      24 of 30 caught (at least 85 %)
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   record       17 figures were written to runs/signoff.csv, not compared
    SIGNOFF OPEN outwash_blm (not signed off): 27 passed; open: mutants;
                 not applicable: lock, frozen, rebuilt, levels, faults, record

@@ -29,7 +29,6 @@ stamps.
    PASS  drc          3 of 3 items passed
    PASS  goals        3 of 3 items passed
    OPEN  mutants      25 of 30 caught (at least 26); 20 of 20 in control logic
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    SIGNOFF OPEN outwash_blm (not signed off): 28 passed; open: mutants;
                 not applicable: lock, frozen, levels, faults, record
    figures: setup_slack_ns=0.45235 hold_slack_ns=0.04656 power_mw=59.391

@@ -60,7 +60,6 @@ Sign-off
    PASS  drc          3 of 3 items passed
    PASS  goals        3 of 3 items passed
    OPEN  mutants      25 of 30 caught (at least 26); 20 of 20 in control logic
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    SIGNOFF OPEN outwash_blm (not signed off): 28 passed; open: mutants;
                 not applicable: lock, frozen, levels, faults, record
    figures: bench_power_from_ns=9.552e+05 bench_power_to_ns=9.6518e+05
