@@ -69,10 +69,12 @@ module blm_core
 
   // register file
   logic                spi_request;
+  logic                spi_cancel;
   logic                spi_write;
   logic [6:0]          spi_address;
   logic [31:0]         spi_write_data;
   logic                spi_acknowledge;
+  logic                spi_cancel_acknowledge;
   logic [31:0]         spi_read_data;
   logic [1:0]          fe_reset;
   logic [TURN_W-1:0]   turn_length;
@@ -525,10 +527,12 @@ module blm_core
     .test_mode(test_mode),
     .scan_enable(test_enable),
     .request(spi_request),
+    .cancel(spi_cancel),
     .write(spi_write),
     .address(spi_address),
     .write_data(spi_write_data),
     .acknowledge(spi_acknowledge),
+    .cancel_acknowledge(spi_cancel_acknowledge),
     .read_data(spi_read_data)
   );
 
@@ -537,10 +541,12 @@ module blm_core
     .rst_n(core_rst_n),
     .test_enable(gate_open),
     .spi_request(spi_request),
+    .spi_cancel(spi_cancel),
     .spi_write(spi_write),
     .spi_address(spi_address),
     .spi_write_data(spi_write_data),
     .spi_acknowledge(spi_acknowledge),
+    .spi_cancel_acknowledge(spi_cancel_acknowledge),
     .spi_read_data(spi_read_data),
     .fe_reset(fe_reset),
     .turn_length(turn_length),

@@ -7,10 +7,12 @@ module blm_regfile
 
   // spi requests, held in the spi_sclk domain
   input  logic                   spi_request,
+  input  logic                   spi_cancel,
   input  logic                   spi_write,
   input  logic [6:0]             spi_address,
   input  logic [31:0]            spi_write_data,
   output logic                   spi_acknowledge,
+  output logic                   spi_cancel_acknowledge,
   output logic [31:0]            spi_read_data,
 
   // configuration
@@ -79,6 +81,9 @@ module blm_regfile
   state_t                   state;
   logic                     request_sync;
   logic                     request_seen;
+  logic                     cancel_sync;
+  logic                     pending;
+  logic                     cancel_pending;
   logic                     capture;
   logic                     command_write;
   logic [6:0]               command_address;
@@ -95,9 +100,21 @@ module blm_regfile
     .q(request_sync)
   );
 
+  blm_sync #(
+    .WIDTH(1)
+  ) u_cancel_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(spi_cancel),
+    .q(cancel_sync)
+  );
+
   // a toggle that already differs when the core leaves reset is a request made while clk was stopped,
-  // and it is executed like any other
-  assign capture = state == IDLE && request_sync != request_seen;
+  // and it is executed like any other. A cancel seen with its request still pending answers both
+  // without executing, and a cancel seen after the request has executed is only answered
+  assign pending = request_sync != request_seen;
+  assign cancel_pending = cancel_sync != spi_cancel_acknowledge;
+  assign capture = state == IDLE && pending && !cancel_pending;
 
   blm_clock_gate u_command_gate (
     .clk(clk),
@@ -238,10 +255,15 @@ module blm_regfile
       state <= IDLE;
       request_seen <= 1'b0;
       spi_acknowledge <= 1'b0;
+      spi_cancel_acknowledge <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
-          if (capture) begin
+          if (cancel_pending) begin
+            spi_cancel_acknowledge <= cancel_sync;
+            request_seen <= request_sync;
+            spi_acknowledge <= request_sync;
+          end else if (capture) begin
             state <= EXECUTE;
             request_seen <= request_sync;
           end

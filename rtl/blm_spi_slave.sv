@@ -8,10 +8,12 @@ module blm_spi_slave (
   input  logic        scan_enable,
 
   output logic        request,
+  output logic        cancel,
   output logic        write,
   output logic [6:0]  address,
   output logic [31:0] write_data,
   input  logic        acknowledge,
+  input  logic        cancel_acknowledge,
   input  logic [31:0] read_data
 );
 
@@ -26,7 +28,11 @@ module blm_spi_slave (
   logic [30:0] shift;
   logic        miso_q;
   logic        acknowledge_sync;
+  logic        cancel_acknowledge_sync;
+  logic        answered;
+  logic        cancel_answered;
   logic        idle;
+  logic        request_edge;
   logic        read_request;
   logic        write_request;
   logic        frame_write;
@@ -71,8 +77,8 @@ module blm_spi_slave (
   // In test mode rst_n clears the counter, and so do spi_cs_n high and the reset hold, except in scan
   // shift. The SPI domain, which runs on clk there, then takes frames only while spi_cs_n is low and
   // none in progress when rst_n rises, as in operation: it makes no request between frames, and
-  // test_mode falls with the counter at 0 and the request toggle equal to the register file's
-  // acknowledge. The test arm is built from spare cells of the release 1.0 layout (a NOR2 and a mux)
+  // test_mode falls with the counter at 0 and the request and cancel toggles equal to the register
+  // file's answers. The test arm is built from spare cells of the release 1.0 layout (a NOR2 and a mux)
   // on the frame reset's functional arm.
   assign count_test_rst_n = rst_n && (scan_enable || !(reset_hold || spi_cs_n));
 
@@ -135,12 +141,16 @@ module blm_spi_slave (
   end
 
   // held request
-  // the fields load only at a request edge with no request waiting, so a waiting request keeps its
-  // own until the core has answered it. A request made while one waits only toggles again, which
-  // cancels both
-  assign idle = acknowledge_sync == request;
+  // the fields load and the request toggles only with no request or cancel waiting, so every toggle
+  // that the register file takes carries fields of its own. A request made while one waits toggles the
+  // cancel instead, which the register file takes as cancelling the waiting request if it has not yet
+  // taken that one, and as nothing otherwise. A request made while a cancel waits is dropped
+  assign answered = acknowledge_sync == request;
+  assign cancel_answered = cancel_acknowledge_sync == cancel;
+  assign idle = answered && cancel_answered;
   assign read_request = address_edge && !shift[6];
   assign write_request = data_edge && frame_write;
+  assign request_edge = read_request || write_request;
 
   always_ff @(posedge spi_sclk or negedge domain_rst_n) begin
     if (!domain_rst_n) begin
@@ -166,13 +176,15 @@ module blm_spi_slave (
   always_ff @(posedge spi_sclk or negedge domain_rst_n) begin
     if (!domain_rst_n) begin
       request <= 1'b0;
-    end else if (read_request || write_request) begin
+      cancel <= 1'b0;
+    end else if (request_edge && idle) begin
       request <= !request;
+    end else if (request_edge && !answered && cancel_answered) begin
+      cancel <= !cancel;
     end
   end
 
-  // read data ready
-  // a read whose request cancelled a waiting one shifts out 0, since no answer is its own
+  // answers
   blm_sync #(
     .WIDTH(1)
   ) u_acknowledge_sync (
@@ -181,6 +193,18 @@ module blm_spi_slave (
     .d(acknowledge),
     .q(acknowledge_sync)
   );
+
+  blm_sync #(
+    .WIDTH(1)
+  ) u_cancel_acknowledge_sync (
+    .clk(spi_sclk),
+    .rst_n(domain_rst_n),
+    .d(cancel_acknowledge),
+    .q(cancel_acknowledge_sync)
+  );
+
+  // read data ready
+  // a read whose request cancelled or was dropped shifts out 0, since no answer is its own
 
   always_ff @(posedge spi_sclk or negedge frame_rst_n) begin
     if (!frame_rst_n) begin
