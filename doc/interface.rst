@@ -439,21 +439,47 @@ completes.
 Read data is taken into the shifter at the 16th rising edge if the core has
 answered before the 14th. A memory or window read that is answered later
 returns 0 in that frame, and the access still completes. At 10 MHz every
-access is answered in time. The core clock may stop while frames are
-shifted, the first frame after test mode included (see Test mode). A request
-then waits in the SPI domain and executes at the 4th or 5th edge of ``clk``
-after the clock runs again. At most one request may wait: a second request
-made while one waits cancels both, and a read frame that makes it shifts out
-0. A waiting request keeps its own direction, address and data. A frame that
-follows it and ends before its request edge changes nothing, and a request
-made at the fourth rising edge of ``spi_sclk`` after the core has answered the
-waiting one, or later, is a request of its own. The core answers a register
-access when it executes and a THR_DATA, MEM_DATA or WINDOW_DATA access when
-it completes. A request made by a frame in test mode
-waits in the same way when ``clk`` stops within five edges after it. A frame that ends before its 48th rising edge
-writes nothing. A read frame that ends after its 8th rising edge has made its
-read, with its side effects. Reads and writes of addresses that are not listed
-return 0 and change nothing, and reserved bits read 0.
+access is answered in time. The core answers a register access when it
+executes and a THR_DATA, MEM_DATA or WINDOW_DATA access when it completes. A
+frame that ends before its 48th rising edge writes nothing. A read frame that
+ends after its 8th rising edge has made its read, with its side effects.
+Reads and writes of addresses that are not listed return 0 and change
+nothing, and reserved bits read 0.
+
+The core clock may stop while frames are shifted, the first frame after test
+mode included (see Test mode). A request then waits in the SPI domain and
+executes at the 4th or 5th edge of ``clk`` after the clock runs again. A
+request made by a frame in test mode waits in the same way when ``clk`` stops
+within five edges after it. A waiting request keeps its own direction,
+address and data, and a frame that follows it and ends before its request
+edge changes nothing.
+
+At most one request may wait. A request edge is taken as a request of its
+own at the fourth rising edge of ``spi_sclk`` after the core has answered
+every earlier request and cancel, or later. An earlier request edge makes a
+cancel if no cancel has been made since the last request of its own, and is
+dropped otherwise. A frame whose request edge makes a cancel or is dropped
+executes nothing, and a read frame then shifts out 0. The outcome for the
+waiting request depends on when the cancel reaches the core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cancel made
+     - Waiting request
+   * - with ``clk`` stopped, or before the first rising edge of ``clk`` after
+       it runs again
+     - cancelled, never executed
+   * - at that first rising edge
+     - cancelled, or executed once
+   * - after it, also after the core has answered the request
+     - executed once
+
+A cancel waits for ``clk`` as a request does. The core answers it at the 3rd
+or 4th rising edge of ``clk`` after it, or, while the waiting request is
+being executed, as soon as that has been answered. A request edge at the
+third rising edge of ``spi_sclk`` after the last answer may be taken either
+as a request of its own or as an earlier one.
 
 Registers
 ---------
