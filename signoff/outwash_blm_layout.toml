@@ -179,18 +179,23 @@ reason = "FIFO words, read only once the synchronized write pointer has passed t
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_spi.request", "u_core.u_regfile.spi_acknowledge"]
-reason = "request toggle of an SPI frame and the register file's acknowledge toggle"
+from = [
+    "u_core.u_spi.request",
+    "u_core.u_spi.cancel",
+    "u_core.u_regfile.spi_acknowledge",
+    "u_core.u_regfile.spi_cancel_acknowledge",
+]
+reason = "request and cancel toggles of the SPI port, and the register file's answer toggle for each"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_spi.write", "u_core.u_spi.address", "u_core.u_spi.write_data"]
-reason = "loaded only at a request edge at which the synchronized acknowledge equals the request toggle, so held from the toggle until the acknowledge returns; taken when the synchronized toggle changes"
+reason = "loaded only with the request toggle, at a request edge at which every earlier request and cancel has been answered, and held until the synchronized answers return; taken when the synchronized request toggle changes with no cancel pending, which a later toggle never is without new fields"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_regfile.spi_read_data"]
-reason = "read data held with the acknowledge toggle, loaded into the shifter only by a read whose own request was made with none waiting, once the synchronized acknowledge matches the request"
+reason = "read data held with the acknowledge toggle, loaded into the shifter only by a read whose own request toggled with every earlier request and cancel answered, once the synchronized answers match again"
 
 # hand-off views, each equal to the one that make views has just built
 
