@@ -339,14 +339,23 @@ leaves six SPI periods for the core. One request is outstanding at a time, and
 the frame length and the 100 ns between frames keep it so while ``clk`` runs.
 
 The frame in progress keeps its direction and address in a frame header of
-its own, taken at the 8th rising edge. The held fields are loaded only at a
-request edge at which the synchronized answer equals the request toggle, so a
-request that waits while ``clk`` is stopped keeps its own direction, address
-and data through any later frame. A request made while one waits toggles
-again without loading them, which cancels both. A read frame marks at its 8th
-edge whether its request was made with none waiting, and takes read data at
-the 16th only then and once the answer has returned, so a read that cancelled
-a waiting request shifts out 0. The register file takes every toggle that
+its own, taken at the 8th rising edge. The SPI target loads the held fields
+and toggles the request only at a request edge at which both synchronized
+answers equal their toggles, so a request that waits while ``clk`` is stopped
+keeps its own direction, address and data through any later frame, and every
+request toggle that the register file takes carries fields of its own. A
+request edge while a request waits toggles a cancel instead, a second toggle
+with a synchronizer and an answer of its own, and a request edge while a
+cancel waits is dropped. The register file decides the cancel's outcome,
+since only it knows whether it has taken the waiting request. A cancel that
+it sees while that request is still pending answers both without executing,
+and one that it sees after taking the request is only answered, so each
+request executes once at most. The SPI side cannot make that decision,
+because its synchronized answer lags the register file by two or three
+``spi_sclk`` edges. A read frame marks at its 8th edge whether its request
+toggled, and takes read data at the 16th only then and once the answer has
+returned, so a read whose request edge made a cancel or was dropped shifts
+out 0. The register file takes every toggle that
 differs from the last one taken, from the first edge after its reset, so a
 request made while the core domain was held in reset with ``clk`` stopped
 executes once ``clk`` runs. A simulation that starts from random register
@@ -363,8 +372,8 @@ with the scan enable and the frame reset's functional arm, not (reset hold or
 until ``spi_cs_n`` falls, hold the counter at 0 except in scan shift. The SPI
 target then takes a frame only while ``spi_cs_n`` is low and none that was in
 progress when ``rst_n`` rose, as in operation, and leaves test mode with the
-counter at 0 and its request toggle equal to the register file's
-acknowledge. The first frame after test mode is therefore received whole
+counter at 0 and its request and cancel toggles equal to the register
+file's answers. The first frame after test mode is therefore received whole
 however it follows. After a ``rst_n`` pulse in test mode with ``clk`` stopped,
 the core's reset synchronizer is still cleared when ``test_mode`` falls, so the
 core domain is in reset again until the second or third edge of ``clk``. A
@@ -460,9 +469,10 @@ through a reset-hold flop that ``rst_n`` sets, so it never leaves reset on an
        time
    * - permit registers to the register file
      - two-flop synchronizers, since the registers can fall between edges
-   * - SPI request to ``clk``, answer to ``spi_sclk``
+   * - SPI request and cancel to ``clk``, their answers to ``spi_sclk``
      - toggles through two-flop synchronizers; fields loaded only with a
-       toggle made while none waits, held until the answer returns
+       request toggle made with every earlier request and cancel answered,
+       held until both answers return
    * - ``spi_cs_n`` to the SPI resets
      - reset-hold flop on the falling edge of ``spi_cs_n``, which falls at
        least 50 ns before the first rising edge of ``spi_sclk``
