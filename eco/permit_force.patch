@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 707de97..e76b7d9 100644
+index 775648f..2c9c525 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -460,7 +460,8 @@ Registers
+@@ -502,7 +502,8 @@ Registers
       - RW
       - 0
       - [0] FE_RESET_A, [1] FE_RESET_B: hold the group's capture and FIFO in
@@ -13,18 +13,18 @@ index 707de97..e76b7d9 100644
       - TURN_LENGTH
       - RW
 diff --git a/rtl/blm_core.sv b/rtl/blm_core.sv
-index d957d61..9b4b3d0 100644
+index fa8345a..3129395 100644
 --- a/rtl/blm_core.sv
 +++ b/rtl/blm_core.sv
-@@ -75,6 +75,7 @@ module blm_core
-   logic                spi_acknowledge;
+@@ -77,6 +77,7 @@ module blm_core
+   logic                spi_cancel_acknowledge;
    logic [31:0]         spi_read_data;
    logic [1:0]          fe_reset;
 +  logic                permit_force;
    logic [TURN_W-1:0]   turn_length;
    logic [3:0]          energy;
    logic                energy_load;
-@@ -501,6 +502,7 @@ module blm_core
+@@ -506,6 +507,7 @@ module blm_core
      .link_error(link_error),
      .slot_load(slot_load),
      .bist_start(bist_start),
@@ -32,8 +32,8 @@ index d957d61..9b4b3d0 100644
      .hit_valid(hit_valid),
      .hit(hit),
      .permit_a(permit_a),
-@@ -540,6 +542,7 @@ module blm_core
-     .spi_acknowledge(spi_acknowledge),
+@@ -549,6 +551,7 @@ module blm_core
+     .spi_cancel_acknowledge(spi_cancel_acknowledge),
      .spi_read_data(spi_read_data),
      .fe_reset(fe_reset),
 +    .permit_force(permit_force),
@@ -71,10 +71,10 @@ index 52b6a36..e719df0 100644
      end else if (arm_b_q && armable_b && quiet_b) begin
        permit_b_q <= 1'b1;
 diff --git a/rtl/blm_regfile.sv b/rtl/blm_regfile.sv
-index fca7862..a2df52a 100644
+index f44e7bf..4479753 100644
 --- a/rtl/blm_regfile.sv
 +++ b/rtl/blm_regfile.sv
-@@ -15,6 +15,7 @@ module blm_regfile
+@@ -17,6 +17,7 @@ module blm_regfile
  
    // configuration
    output logic [1:0]             fe_reset,
@@ -82,7 +82,7 @@ index fca7862..a2df52a 100644
    output logic [TURN_W-1:0]      turn_length,
    output logic [3:0]             energy,
    output logic                   energy_load,
-@@ -360,6 +361,15 @@ module blm_regfile
+@@ -365,6 +366,15 @@ module blm_regfile
    end
  
    assign fe_reset = control;
@@ -99,7 +99,7 @@ index fca7862..a2df52a 100644
  
    logic [CHANNELS-1:0][31:0] gain_offset;
 diff --git a/tb/blm_tb.sv b/tb/blm_tb.sv
-index 19c836f..530193d 100644
+index 2c798f2..07285a7 100644
 --- a/tb/blm_tb.sv
 +++ b/tb/blm_tb.sv
 @@ -48,6 +48,7 @@ module blm_tb;
@@ -148,10 +148,10 @@ index 0000000..4712b63
 +  arm_both({what, ", after CONTROL[2] was cleared"});
 +endtask
 diff --git a/tb/blm_tb_spi.svh b/tb/blm_tb_spi.svh
-index 9bb360f..ecbeb00 100644
+index 35b84e7..77b4cc7 100644
 --- a/tb/blm_tb_spi.svh
 +++ b/tb/blm_tb_spi.svh
-@@ -198,7 +198,7 @@ task automatic run_spi();
+@@ -285,7 +285,7 @@ task automatic run_spi();
    spi_check(blm_pkg::REG_WINDOW_DATA, 32'hFFFF_FFFF, 32'h0);
  
    // field widths: every bit written, reserved bits read 0
