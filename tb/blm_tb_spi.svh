@@ -241,6 +241,124 @@ task automatic cancelling_read();
   spi_write(blm_pkg::REG_IRQ_ENABLE, 32'h0);
 endtask
 
+// cancels of a waiting request, with clk running again lead_ns before the next request edge. clk rises
+// at most half a period after it runs again. The waiting request executes at the 4th or 5th edge and is
+// answered well within the 600 ns that a read is given, so a lead of 20 ns cancels after the first edge,
+// 150 ns cancels within two spi_sclk edges after the answer, and 1000 ns makes a request of its own. A
+// negative lead runs clk again after the request edge.
+localparam logic [10:0] CANCEL_BASE = 11'h030;
+localparam int CANCEL_CASES = 5;
+localparam int CANCEL_RUN_CYCLES = 300;
+localparam real CANCEL_GAP_NS = 300.0;
+localparam logic [31:0] CANCEL_IRQ = 32'h0000_2100;
+
+typedef enum {CANCELLED, EXECUTED, OWN} cancel_outcome_t;
+
+real cancel_leads [CANCEL_CASES] = '{-50.0, 20.0, 150.0, 150.0, 1000.0};
+bit cancel_writes [CANCEL_CASES] = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b1};
+cancel_outcome_t cancel_outcomes [CANCEL_CASES] = '{CANCELLED, EXECUTED, EXECUTED, EXECUTED, OWN};
+
+// threshold words with k = 3, which serve no window
+function automatic logic [31:0] old_threshold(input logic [10:0] address);
+  return 32'h0DD0_0000 | 32'(address);
+endfunction
+
+function automatic logic [31:0] new_threshold(input logic [10:0] address);
+  return 32'h4E40_0000 | 32'(address);
+endfunction
+
+task automatic restart_frame(input logic [6:0] address, input logic [31:0] data, input real lead_ns);
+  logic [31:0] ignored;
+  int edges_before;
+  edges_before = lead_ns > 0.0 ? int'($ceil(lead_ns / (2.0 * SPI_HALF_NS))) : 0;
+  spi_rise_count = 0;
+  fork
+    begin
+      wait (spi_rise_count == 48 - edges_before && spi_sclk === 1'b1);
+      #(2.0 * SPI_HALF_NS * real'(edges_before) - lead_ns);
+      restart_clocks(1'b0);
+    end
+    spi_frame(1'b1, address, data, ignored);
+  join
+endtask
+
+task automatic cancel_results(input logic [10:0] address, input bit executed, input logic [31:0] first_word,
+                              input logic [31:0] irq_enable, input string what);
+  logic [31:0] data;
+  hold_check(blm_pkg::REG_THR_ADDR, 32'(address + 11'(executed)), {what, ", THR_ADDR"});
+  spi_read(blm_pkg::REG_IRQ_ENABLE, data);
+  if (data !== irq_enable)
+    fail($sformatf("%s, IRQ_ENABLE: register 0x%02h reads %08h, expected %08h", what, blm_pkg::REG_IRQ_ENABLE,
+                   data, irq_enable));
+  if (data !== 32'h0)
+    spi_write(blm_pkg::REG_IRQ_ENABLE, 32'h0);
+  spi_write(blm_pkg::REG_THR_ADDR, 32'(address));
+  hold_check(blm_pkg::REG_THR_DATA, first_word, $sformatf("%s, THR_DATA at 0x%03h", what, address));
+  hold_check(blm_pkg::REG_THR_DATA, old_threshold(address + 11'd1),
+             $sformatf("%s, THR_DATA at 0x%03h", what, address + 11'd1));
+endtask
+
+task automatic cancel_timing();
+  logic [31:0] data;
+  logic [10:0] address;
+  string what;
+
+  // forwarded clocks stopped, two old words a case
+  stop_clocks();
+  restart_clocks(1'b0);
+  spi_write(blm_pkg::REG_IRQ_ENABLE, 32'h0);
+  spi_write(blm_pkg::REG_THR_ADDR, 32'(CANCEL_BASE));
+  for (int index = 0; index < 2 * (CANCEL_CASES + 1); index++)
+    spi_write(blm_pkg::REG_THR_DATA, old_threshold(CANCEL_BASE + 11'(index)));
+
+  // waiting THR_DATA access, then an IRQ_ENABLE write in which clk runs again
+  foreach (cancel_leads[index]) begin
+    bit executed;
+    string access;
+    string side;
+    address = CANCEL_BASE + 11'(2 * index);
+    if (cancel_writes[index])
+      access = "write";
+    else
+      access = "read";
+    if (cancel_leads[index] < 0.0)
+      side = "after";
+    else
+      side = "before";
+    what = $sformatf("waiting THR_DATA %s, clk running %0.0f ns %s the next request edge", access,
+                     cancel_leads[index] < 0.0 ? -cancel_leads[index] : cancel_leads[index], side);
+    spi_write(blm_pkg::REG_THR_ADDR, 32'(address));
+    if (cancel_writes[index])
+      clock_change_frame(1'b1, blm_pkg::REG_THR_DATA, new_threshold(address), 48, 0.0, 0, HOLD_STOP_NS, 1'b0, data);
+    else
+      clock_change_frame(1'b0, blm_pkg::REG_THR_DATA, 32'h0, 48, 0.0, 4, 0.0, 1'b0, data);
+    if (!cancel_writes[index] && data !== 32'h0)
+      fail($sformatf("%s: the waiting read shifted out %08h, expected 0", what, data));
+    #(CANCEL_GAP_NS);
+    restart_frame(blm_pkg::REG_IRQ_ENABLE, CANCEL_IRQ, cancel_leads[index]);
+    wait_cycles(CANCEL_RUN_CYCLES);
+    executed = cancel_outcomes[index] != CANCELLED;
+    cancel_results(address, executed,
+                   executed && cancel_writes[index] ? new_threshold(address) : old_threshold(address),
+                   cancel_outcomes[index] == OWN ? CANCEL_IRQ : 32'h0, what);
+  end
+
+  // a third frame while the cancel waits is dropped, and the first one after clk has run is taken
+  address = CANCEL_BASE + 11'(2 * CANCEL_CASES);
+  what = "waiting THR_DATA write, clk stopped through two more frames";
+  spi_write(blm_pkg::REG_THR_ADDR, 32'(address));
+  clock_change_frame(1'b1, blm_pkg::REG_THR_DATA, ~new_threshold(address), 48, 0.0, 0, HOLD_STOP_NS, 1'b0, data);
+  #(CANCEL_GAP_NS);
+  spi_write(blm_pkg::REG_IRQ_ENABLE, CANCEL_IRQ);
+  #(CANCEL_GAP_NS);
+  spi_write(blm_pkg::REG_IRQ_ENABLE, 32'h0000_0042);
+  restart_clocks(1'b0);
+  wait_cycles(HOLD_RUN_CYCLES);
+  spi_write(blm_pkg::REG_THR_DATA, new_threshold(address));
+  cancel_results(address, 1'b1, new_threshold(address), 32'h0, what);
+  restart_clocks(1'b1);
+endtask
+
 task automatic run_spi();
   logic [31:0] data;
   logic [31:0] counter;
@@ -452,4 +570,5 @@ task automatic run_spi();
   // requests that wait while clk is stopped
   held_request_fields();
   cancelling_read();
+  cancel_timing();
 endtask
