@@ -54,25 +54,35 @@ set data_net [pin_net [one_cell $block {u_core.u_regfile.command_data\[2\]*}] Q]
 set reset_net [pin_net $control RESET_B]
 
 # write strobe of CONTROL
-# The next state of CONTROL[1] is built as an AND-OR of the held value with the inverted strobe and of
-# the data with the strobe. The inverted strobe is the partner of CONTROL[1] in that gate.
-set control_net [pin_net $control Q]
-set next [driver_of [pin_net $control D]]
-if {[[[$next getInst] getMaster] getName] eq "sg13g2_inv_1"} {
-  set next [driver_of [pin_net [$next getInst] A]]
-}
-set gate [$next getInst]
-if {![string match sg13g2_a22oi_* [[$gate getMaster] getName]]} {
-  error "CONTROL\[1\] is driven by [[$gate getMaster] getName], not by its AND-OR"
-}
+# The next state of a CONTROL bit is built as an AND-OR of the held value with the inverted strobe and
+# of the data with the strobe, and the inverted strobe is the held value's partner in that gate.
+# Synthesis may build one of the two bits otherwise (an OAI of the inverted data), so the first bit
+# that has the AND-OR gives the strobe.
 set hold_net NULL
-foreach {first second} {A1 A2 A2 A1 B1 B2 B2 B1} {
-  if {[pin_net $gate $first] eq $control_net} {
-    set hold_net [pin_net $gate $second]
+foreach bit {1 0} {
+  set bit_cell [one_cell $block "u_core.u_regfile.control\\\[$bit\\\]*"]
+  set bit_net [pin_net $bit_cell Q]
+  set next [driver_of [pin_net $bit_cell D]]
+  if {[[[$next getInst] getMaster] getName] eq "sg13g2_inv_1"} {
+    set next [driver_of [pin_net [$next getInst] A]]
   }
+  set gate [$next getInst]
+  if {![string match sg13g2_a22oi_* [[$gate getMaster] getName]]} {
+    puts "eco: CONTROL\[$bit\] is driven by [[$gate getMaster] getName], not by an AND-OR"
+    continue
+  }
+  foreach {first second} {A1 A2 A2 A1 B1 B2 B2 B1} {
+    if {[pin_net $gate $first] eq $bit_net} {
+      set hold_net [pin_net $gate $second]
+    }
+  }
+  if {$hold_net ne "NULL"} {
+    break
+  }
+  puts "eco: CONTROL\[$bit\] does not feed back through [$gate getName]"
 }
 if {$hold_net eq "NULL"} {
-  error "CONTROL\[1\] does not feed back through [$gate getName]"
+  error "no CONTROL bit gives the write strobe"
 }
 puts "eco: write strobe of CONTROL taken inverted from [$hold_net getName]"
 
