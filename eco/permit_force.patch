@@ -148,10 +148,10 @@ index 0000000..4712b63
 +  arm_both({what, ", after CONTROL[2] was cleared"});
 +endtask
 diff --git a/tb/blm_tb_spi.svh b/tb/blm_tb_spi.svh
-index 35b84e7..77b4cc7 100644
+index 6df1084..cc55584 100644
 --- a/tb/blm_tb_spi.svh
 +++ b/tb/blm_tb_spi.svh
-@@ -285,7 +285,7 @@ task automatic run_spi();
+@@ -403,7 +403,7 @@ task automatic run_spi();
    spi_check(blm_pkg::REG_WINDOW_DATA, 32'hFFFF_FFFF, 32'h0);
  
    // field widths: every bit written, reserved bits read 0
