@@ -368,10 +368,31 @@ sign-off checks by their name in the sign-off command.
      - Release 2.1, as S19.
      - ``test_mode`` (four trials, ``spi_cs_n`` high at the exit or falling
        with ``test_mode``, ``clk`` starting 100 ns to 2 us after the frame)
+   * - S21
+     - A request waiting for ``clk`` ran twice, and the next frame's request
+       was lost, when ``clk`` started again shortly before that frame's
+       request edge. The SPI target toggled the request there, since its
+       synchronized answer still showed the request waiting, while the
+       register file had already taken the first toggle and took the second
+       as a new request with the first one's fields. A THR_DATA write waiting
+       with ``clk`` stopped, then a whole write of IRQ_ENABLE with ``clk``
+       started 3 to 240 ns before its request edge, wrote two THR_DATA words
+       and no IRQ_ENABLE.
+     - high
+     - Release 2.2: a request edge while a request waits toggles a separate
+       cancel, whose outcome the register file decides, and the request
+       toggles only with every earlier request and cancel answered.
+     - ``spi`` (a waiting THR_DATA write or read, then a whole write of
+       IRQ_ENABLE with ``clk`` running again 50 ns after and 20, 150 and
+       1000 ns before its request edge, each reading back THR_ADDR,
+       IRQ_ENABLE and both words; a third whole frame while the cancel
+       waits, which is dropped)
 
-S17 to S20 are faults of the request handshake between the SPI target and
-the register file, found in release 2.0's RTL after its layout. Release 2.1
-mends them in the RTL of record, on a new layout run.
+S17 to S21 are faults of the request handshake between the SPI target and
+the register file. S17 to S20 were found in release 2.0's RTL after its
+layout, and release 2.1 mends them in the RTL of record on a new layout run.
+S21 was found in release 2.1's RTL after its layout, and release 2.2 mends it
+in the same way.
 
 The review of the S12 fix also found no fault in the ways into and out of
 test mode other than S14, in scan shift and capture, in the functional and

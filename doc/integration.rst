@@ -747,6 +747,12 @@ Errata
        ``rst_n`` rises, or after ``test_mode`` falls, before the frame's
        request edge
      - fixed in 2.1, in the RTL of record
+   * - S21, a frame as ``clk`` runs again while a request waits
+     - 1.0 to 2.1: a frame whose request edge comes while a request waits and
+       less than about 300 ns after ``clk`` runs again executes the waiting
+       request a second time and is itself lost. Let ``clk`` run again only
+       after the next frame's request edge, or 500 ns or more before it
+     - fixed in 2.2, in the RTL of record (Outwash-BLM interface, SPI)
 
 Known limitations
 -----------------
