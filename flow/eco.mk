@@ -1,7 +1,7 @@
 # metal-only ECO: CONTROL[2] forces both permits low
-# Release 2.1 stays as it is. The ECO's RTL and test changes are a patch that is applied to a copy of
+# Release 2.2 stays as it is. The ECO's RTL and test changes are a patch that is applied to a copy of
 # the project, whose own build folder takes the patched synthesis, the ECO layout made from release
-# 2.1's final database, its GDS and its sign-off run. The copy's make takes its final database as
+# 2.2's final database, its GDS and its sign-off run. The copy's make takes its final database as
 # the layout stages would make it, since the ECO stage below has written it.
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src

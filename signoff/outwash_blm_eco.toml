@@ -1,11 +1,11 @@
 include = "signoff/outwash_blm_layout.toml"
 name = "outwash_blm_eco"
 
-# The metal-only ECO adds CONTROL[2], which forces both permits low, from spare cells, on release 2.1's
+# The metal-only ECO adds CONTROL[2], which forces both permits low, from spare cells, on release 2.2's
 # final database. It is run in the patched copy of the project, where build/ holds the ECO layout and
-# build/frozen release 2.1's.
+# build/frozen release 2.2's.
 
-# the base-layer XOR result against release 2.1's GDS, equal to the one that check-eco-xor has just written
+# the base-layer XOR result against release 2.2's GDS, equal to the one that check-eco-xor has just written
 
 [[rebuilt]]
 committed = "views/eco/outwash_blm_xor.txt"
