@@ -694,7 +694,7 @@ The requirements planned about 32,000 placed cells. The short window's depth is
 because the first synthesis at 12 gave 43,067 cells. The sign-off counts the
 netlist without the 14 supply pads and the memories. The three tables below
 are written by ``make census`` from the final DEF and the synthesized netlist
-of release 2.1 (run record Release 2.1).
+of release 2.2 (run record Release 2.2).
 
 Every instance of the final database falls in exactly one class, which the
 census finds from the name that the flow gives it. Synthesized cells keep
@@ -715,14 +715,14 @@ end-cap cells, so that class is empty.
      - Cells
      - Area (um2)
    * - synthesized gates
-     - 21,688
-     - 204,140
+     - 22,470
+     - 212,114
    * - flops with scan
-     - 9,979
-     - 633,931
+     - 9,985
+     - 634,222
    * - flops without scan
      - 1
-     - 51
+     - 49
    * - scan lockup latches
      - 4
      - 116
@@ -730,38 +730,38 @@ end-cap cells, so that class is empty.
      - 272
      - 8,390
    * - clock trunk
-     - 23
-     - 1,043
+     - 16
+     - 726
    * - clock tree buffers
-     - 2,734
-     - 61,666
+     - 2,865
+     - 64,486
    * - memory clock buffers
-     - 104
-     - 1,510
+     - 98
+     - 1,422
    * - hold buffers
-     - 1,566
-     - 16,839
+     - 1,820
+     - 18,892
    * - repair buffers
-     - 7,939
-     - 62,499
+     - 9,036
+     - 70,379
    * - remapped gates
-     - 1,367
-     - 12,360
+     - 706
+     - 6,584
    * - spare cells
      - 1,595
      - 19,732
    * - tie cells
-     - 929
-     - 6,742
+     - 928
+     - 6,735
    * - antenna diodes
-     - 20
-     - 109
+     - 22
+     - 120
    * - tap and end cells
      - 0
      - 0
    * - **placed standard cells**
-     - **48,221**
-     - **1,029,128**
+     - **49,818**
+     - **1,043,966**
    * - pad cells
      - 69
      - 993,600
@@ -775,11 +775,11 @@ end-cap cells, so that class is empty.
      - 10
      - 971,057
    * - decap
-     - 67,798
-     - 824,614
+     - 67,129
+     - 815,698
    * - fill
-     - 55,710
-     - 549,720
+     - 55,201
+     - 543,797
 
 .. list-table:: From the netlist to the final database
    :header-rows: 1
@@ -788,50 +788,50 @@ end-cap cells, so that class is empty.
      - Cells
      - Area (um2)
    * - synthesized standard cells
-     - 34,173
-     - 720,068
+     - 34,220
+     - 720,520
    * - flops replaced by their scan twins
      - 0
-     - +145,016
+     - +145,021
    * - gates resized by repair
      - 0
-     - +664
-   * - removed by repair (758 buffers, 500 inverters, 973 gates)
-     - -2,231
-     - -19,222
+     - +1,863
+   * - removed by repair (731 buffers, 358 inverters, 401 gates)
+     - -1,490
+     - -12,616
    * - scan lockup latches added
      - +4
      - +116
    * - clock trunk added
-     - +23
-     - +1,043
+     - +16
+     - +726
    * - clock tree buffers added
-     - +2,734
-     - +61,666
+     - +2,865
+     - +64,486
    * - memory clock buffers added
-     - +104
-     - +1,510
+     - +98
+     - +1,422
    * - hold buffers added
-     - +1,566
-     - +16,839
+     - +1,820
+     - +18,892
    * - repair buffers added
-     - +7,939
-     - +62,499
+     - +9,036
+     - +70,379
    * - remapped gates added
-     - +1,367
-     - +12,360
+     - +706
+     - +6,584
    * - spare cells added
      - +1,595
      - +19,732
    * - tie cells added
-     - +927
-     - +6,728
+     - +926
+     - +6,721
    * - antenna diodes added
-     - +20
-     - +109
+     - +22
+     - +120
    * - **placed standard cells**
-     - **48,221**
-     - **1,029,128**
+     - **49,818**
+     - **1,043,966**
 
 A gate that synthesis left without a name is counted with the unit of the
 nearest named register or net that it feeds, and a gate that feeds only pads
@@ -846,85 +846,85 @@ or memories with the nearest unit that feeds it.
      - Other cells
      - Area (um2)
    * - range merge
-     - 4,168
+     - 4,066
      - 350
-     - 3,818
-     - 53,697
+     - 3,716
+     - 52,741
    * - short window
-     - 2,618
+     - 2,691
      - 1,104
-     - 1,514
-     - 68,697
+     - 1,587
+     - 69,247
    * - long window
-     - 2,261
+     - 2,292
      - 326
-     - 1,935
-     - 34,633
+     - 1,966
+     - 35,042
    * - cascade
-     - 9,785
+     - 9,824
      - 2,496
-     - 7,289
-     - 190,200
+     - 7,328
+     - 190,690
    * - threshold
-     - 3,144
+     - 3,149
      - 2,492
-     - 652
-     - 129,563
+     - 657
+     - 129,525
    * - compare
-     - 4,750
+     - 4,779
      - 90
-     - 4,660
-     - 48,069
+     - 4,689
+     - 48,190
    * - lane ports and diagnostic reads
-     - 1,395
+     - 1,341
      - 348
-     - 1,047
-     - 27,138
+     - 993
+     - 26,630
    * - capture
      - 79
      - 76
      - 3
      - 3,741
    * - FIFOs
-     - 1,713
+     - 1,723
      - 1,340
-     - 373
-     - 70,065
+     - 383
+     - 70,212
    * - slot timer
-     - 468
+     - 450
      - 84
-     - 384
-     - 7,626
+     - 366
+     - 7,425
    * - register file
-     - 2,240
-     - 639
-     - 1,601
-     - 46,570
+     - 2,251
+     - 642
+     - 1,609
+     - 46,797
    * - SPI
-     - 331
-     - 91
-     - 240
-     - 6,575
+     - 337
+     - 94
+     - 243
+     - 6,702
    * - memory BIST
-     - 1,107
+     - 1,128
      - 500
-     - 607
-     - 30,585
+     - 628
+     - 30,709
    * - permit
-     - 87
+     - 83
      - 34
-     - 53
-     - 2,183
+     - 49
+     - 2,143
    * - resets, test clock muxes and gates
      - 27
      - 10
      - 17
-     - 726
+     - 728
    * - **standard cells**
-     - **34,173**
-     - **9,980**
-     - **24,193**
-     - **720,068**
+     - **34,220**
+     - **9,986**
+     - **24,234**
+     - **720,520**
    * - memories
      - 10
      -
