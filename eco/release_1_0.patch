@@ -29,19 +29,19 @@ index 809091c..f33db53 100644
 -set_input_delay -clock clk -clock_fall -max 10.0 [get_ports spi_cs_n]
 -set_input_delay -clock clk -clock_fall -min 0.0 [get_ports spi_cs_n]
 diff --git b/rtl/blm_core.sv a/rtl/blm_core.sv
-index d957d61..4a1d054 100644
+index fa8345a..6794e93 100644
 --- b/rtl/blm_core.sv
 +++ a/rtl/blm_core.sv
-@@ -520,7 +520,6 @@ module blm_core
+@@ -525,7 +525,6 @@ module blm_core
      .spi_miso(spi_miso),
      .rst_n(rst_n),
      .test_mode(test_mode),
 -    .scan_enable(test_enable),
      .request(spi_request),
+     .cancel(spi_cancel),
      .write(spi_write),
-     .address(spi_address),
 diff --git b/rtl/blm_spi_slave.sv a/rtl/blm_spi_slave.sv
-index 583cc9a..d8c443b 100644
+index 8f95a20..a0b9b9b 100644
 --- b/rtl/blm_spi_slave.sv
 +++ a/rtl/blm_spi_slave.sv
 @@ -5,7 +5,6 @@ module blm_spi_slave (
@@ -51,8 +51,8 @@ index 583cc9a..d8c443b 100644
 -  input  logic        scan_enable,
  
    output logic        request,
-   output logic        write,
-@@ -21,7 +20,6 @@ module blm_spi_slave (
+   output logic        cancel,
+@@ -23,7 +22,6 @@ module blm_spi_slave (
    logic        domain_rst_n;
    logic        frame_rst_n;
    logic        count_rst_n;
@@ -60,15 +60,15 @@ index 583cc9a..d8c443b 100644
    logic [5:0]  bit_count;
    logic [30:0] shift;
    logic        miso_q;
-@@ -62,17 +60,9 @@ module blm_spi_slave (
+@@ -74,17 +72,9 @@ module blm_spi_slave (
    // once more. A simulation that starts in a random state has no other reset edge before the first
    // frame. While rst_n is low the counter may run, but the held request, the shifter and miso_q stay
    // in reset.
 -  // In test mode rst_n clears the counter, and so do spi_cs_n high and the reset hold, except in scan
 -  // shift. The SPI domain, which runs on clk there, then takes frames only while spi_cs_n is low and
 -  // none in progress when rst_n rises, as in operation: it makes no request between frames, and
--  // test_mode falls with the counter at 0 and the request toggle equal to the register file's
--  // acknowledge. The test arm is built from spare cells of the release 1.0 layout (a NOR2 and a mux)
+-  // test_mode falls with the counter at 0 and the request and cancel toggles equal to the register
+-  // file's answers. The test arm is built from spare cells of the release 1.0 layout (a NOR2 and a mux)
 -  // on the frame reset's functional arm.
 -  assign count_test_rst_n = rst_n && (scan_enable || !(reset_hold || spi_cs_n));
 -
