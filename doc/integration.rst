@@ -697,7 +697,7 @@ these steps.
    own sign-off configuration, whose frozen table keeps the ports, pins,
    outline, placement, clock tree and every layer below Metal1.
 
-Release 2.1's final database is frozen at release, and one change follows
+Release 2.2's final database is frozen at release, and one change follows
 these steps on it: the permit force, which adds CONTROL[2] to force both
 permits low, built by ``make eco-layout``. Its cells and groups are given in
 the Outwash-BLM specification (Metal-only ECO, Permit force) and in the ECO's
@@ -706,15 +706,15 @@ of some cells along the core's east edge, so a change leaves them whole, and
 the permit force takes groups of the next column.
 
 The permit force routes 18 nets again, leaves every base layer
-identical to release 2.1's GDS (21 base layers identical, no cell added, removed, moved or resized), and its sign-off finds no cell
+identical to release 2.2's GDS (21 base layers identical), and its sign-off finds no cell
 added, removed, moved or resized. A further change must leave the used cells
 alone, which the map marks, and take free groups that keep every cell within
 reach.
 
 In release 1.1 the test-mode exit was also a change of this kind, on release
 1.0's layout. From release 2.0 on it is part of the RTL of record. The SPI
-request change of release 2.1 (SPI and register file) added registers, so it
-was laid out anew rather than made from spares.
+request changes of releases 2.1 and 2.2 (SPI and register file) added
+registers, so each was laid out anew rather than made from spares.
 
 Errata
 ------
@@ -757,7 +757,7 @@ Errata
 Known limitations
 -----------------
 
-The items below stand as of release 2.1 (run record Release 2.1). Each is a pending item of the sign-off or a miss that the
+The items below stand as of release 2.2 (run record Release 2.2). Each is a pending item of the sign-off or a miss that the
 project's records list, and each row can be removed or changed on its own.
 
 .. list-table::
@@ -844,7 +844,7 @@ Hand-off views
 
 ``make eco-layout`` writes the permit-force ECO's GDS, both netlists and its
 spare-cell map into ``build/views/eco`` under the same names, and ``make
-eco-signoff`` adds its base-layer XOR result against release 2.1's GDS
+eco-signoff`` adds its base-layer XOR result against release 2.2's GDS
 (``outwash_blm_xor.txt``).
 ``make views-checksums`` prints the size and SHA-256 of every built view. The
 GDS is written without time stamps, so every view, the GDS included, repeats

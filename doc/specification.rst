@@ -1409,9 +1409,9 @@ within 200 um of one with 40 um to spare for legalization. A grid point over a
 macro or halo moves its group to the nearest row, and a cell still out of reach
 gets a group of its own. Each group holds a ``sg13g2_dfrbp_1`` on the core
 clock, a NAND2, a NOR2, a MUX2, two inverters, two buffers and three tie
-cells, with all inputs tied. The final placement of release 2.1 has 145
+cells, with all inputs tied. The final placement of release 2.2 has 145
 groups, and the permit force uses cells of three of them. The farthest
-standard cell lies 177.5 um from a group that is left whole. Before detailed routing, decap
+standard cell lies 170.3 um from a group that is left whole. Before detailed routing, decap
 cells fill 60 % of the free row area, and the stage fails below 50 %. Filler
 cells take the rest. ``make views`` writes the spare-cell map with the other
 hand-off views.
@@ -1419,14 +1419,14 @@ hand-off views.
 Metal-only ECO
 --------------
 
-Release 2.1's final database is made by the layout stages from the RTL of
+Release 2.2's final database is made by the layout stages from the RTL of
 record and is frozen at release. The permit force is the one metal-only ECO on
 it. The ECO is a script that reconnects spare cells, adds, removes, moves and
 resizes no cell, routes only the touched nets again and makes its GDS by the
 same merge, seal ring and fill. A project script compares every base layer of
 the ECO's GDS with the frozen database's by XOR. The ECO's sign-off
 configuration has the same limits and the same power goal, a frozen table
-against release 2.1's database that keeps ports, pins, outline, placement,
+against release 2.2's database that keeps ports, pins, outline, placement,
 clock tree and every layer below Metal1, and goals of no cell added, removed,
 moved or resized. The spare flops stay sinks of the core clock tree, so that
 the ECO's new register adds no sink to a leaf that the frozen table keeps.
@@ -1440,10 +1440,12 @@ Release 1.1 was release 1.0's layout with the test-mode exit (SPI and register
 file) made as a metal-only ECO from two spare cells, and the permit force on
 top (run record Release 1.1). In release 2.0 the test-mode exit is part of the
 RTL of record and is laid out with it, and the flow no longer rebuilds
-release 1.0. Release 2.1 is a new layout of release 2.0's RTL with the SPI
-request change (SPI and register file, design review S17 to S20), by the same
-flow, and the permit force is made on it by the same script. The flow no
-longer rebuilds release 2.0, which is rebuilt from its own commit.
+release 1.0. Release 2.1 was a new layout of release 2.0's RTL with the SPI
+request change (SPI and register file, design review S17 to S20), and release
+2.2 is one of release 2.1's RTL with the cancel toggle (design review S21),
+each by the same flow, with the permit force made on it by the same script.
+The flow no longer rebuilds releases 2.0 and 2.1, which are rebuilt from their
+own commits.
 
 Permit force
 ~~~~~~~~~~~~
@@ -1458,9 +1460,9 @@ as 1 now removes both permits. The RTL and testbench change is a patch
 The copy's own synthesis is the reference for the ECO's equivalence check, and
 its testbench checks the bit at the end of the ``clear`` run.
 
-The ECO script works on release 2.1's final database and moves no cell. It
+The ECO script works on release 2.2's final database and moves no cell. It
 takes the write strobe of CONTROL from the netlist, as the select that holds
-CONTROL[1], and builds the new register from a spare flop, reset from the
+CONTROL[1], or CONTROL[0] where synthesis built CONTROL[1] otherwise, and builds the new register from a spare flop, reset from the
 nearest leaf of the register file's reset tree that has a load to spare under
 the fanout limit of 8, with the group's multiplexer as the hold path. Each
 permit register gets the multiplexer and a buffer of a group of its own, so
@@ -1470,7 +1472,7 @@ cell.
 The cells that the ECO uses, their groups and the distance of each permit's
 group from its register are those of the spare-cell map of the ECO.
 
-.. list-table:: Spare cells of the permit force on release 2.1 (distances from the register to the group's multiplexer, Manhattan)
+.. list-table:: Spare cells of the permit force on release 2.2 (distances between the centres of the register and of the group's multiplexer, Manhattan)
    :header-rows: 1
 
    * - Cell
@@ -1483,11 +1485,11 @@ group from its register are those of the spare-cell map of the ECO.
      - ``spare_6_7``
      - the register's hold: the new value on CONTROL's write strobe
    * - ``spare_10_11_buf_1``, ``spare_10_11_mux``
-     - ``spare_10_11``, 148 um from ``permit_a``'s register
+     - ``spare_10_11``, 154 um from ``permit_a``'s register
      - CONTROL[2] to the select of the multiplexer that forces ``permit_a``'s
        next state low
    * - ``spare_9_10_buf_1``, ``spare_9_10_mux``
-     - ``spare_9_10``, 259 um from ``permit_b``'s register
+     - ``spare_9_10``, 274 um from ``permit_b``'s register
      - the same for ``permit_b``
 
 
@@ -1495,8 +1497,8 @@ The groups are named in the flow's settings (``spare_6_7`` for the register,
 ``spare_10_11`` and ``spare_9_10`` for the permits). ``permit_a`` takes its
 nearest group; ``permit_b``'s nearest, ``spare_9_11`` of the east column, is
 left whole, because it is the only group within reach of some cells along the
-core's east edge: taking it left 26 cells beyond 200 um, the farthest at
-266.1 um.
+core's east edge: taking it would leave 42 cells beyond 200 um, the farthest at
+266.9 um.
 
 The ECO adds no flop to the scan chains. PERMIT_FORCE is a spare flop on
 ``clk`` outside the chains, and it is the one register on ``clk`` that scan

@@ -30,9 +30,9 @@ $(ECO_FROZEN)/7_final.odb: $(FINAL).odb $(FINAL).gds $(ECO_SRC)/.patched
 	cp $(FINAL).odb $(FINAL).def $(FINAL).gds $(@D)/
 
 # The register takes the group nearest to CONTROL. The permits' groups are the nearest to them
-# whose use keeps every cell within reach of a whole group: permit_a takes the nearest (161 um);
-# permit_b's nearest, spare_9_11 of the east column, would leave 26 cells along the core's east edge
-# beyond 200 um (266 um), so it takes spare_9_10, 277 um away (see the specification, Metal-only ECO).
+# whose use keeps every cell within reach of a whole group: permit_a takes the nearest (154 um);
+# permit_b's nearest, spare_9_11 of the east column, would leave 42 cells along the core's east edge
+# beyond 200 um (266.9 um), so it takes spare_9_10, 274 um away (see the specification, Metal-only ECO).
 PERMIT_FORCE_GROUPS := spare_6_7 spare_10_11 spare_9_10
 
 ECO_INPUTS := $(ECO_FROZEN)/7_final.odb flow/setup.tcl flow/reports.tcl flow/eco_permit_force.tcl $(PNR_HOOKS)
