@@ -210,7 +210,7 @@ sign-off checks by their name in the sign-off command.
      - ``check-floorplan`` (outline, utilization before the tree); sign-off
        ``size``
    * - S9
-     - The scan chains hold 5,016 and 4,963 flops against the planned 4,000,
+     - The scan chains hold 5,021 and 4,964 flops against the planned 4,000,
        since the registers grew. One load takes 250 us at 20 MHz.
      - low
      - None: the two scan pads fix the chain count, and the test time is

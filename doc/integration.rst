@@ -32,10 +32,10 @@ The core grid was sized for 150 mW (125 mA), a vectorless estimate of the
 placed design, which puts about 25 mA on each core supply pad. The heaviest
 draw that the requirements define, every channel in the top range while an
 energy step reloads the threshold cache and the level-9 window rolls over, is
-made by the testbench's workload run. On release 2.1's final database the
-sign-off gives 39.93 mW and a static drop of 0.287 % (3.4 mV) over
-the run's 10 us window around it, and 62.11 mW and 0.386 % (4.6 mV) over
-its highest 1 us slice (run record Release 2.1). Release 1.1 gave 59.2 mW and
+made by the testbench's workload run. On release 2.2's final database the
+sign-off gives 40.55 mW and a static drop of 0.318 % (3.8 mV) over the run's
+10 us window around it, and 62.57 mW and 0.414 % (5.0 mV) over its highest
+1 us slice (run record Release 2.2). Release 1.1 gave 59.2 mW and
 0.363 % over the window, and 75.9 mW and 0.441 % over the slice. The core
 supply should be planned for the slice's figure, which may not exceed release
 1.1's 75.9 mW, about 63 mA or 13 mA on each core supply pad. While the chip was
@@ -599,19 +599,19 @@ chain shifts by exactly its length.
    * - 0
      - ``scan_in[0]`` (N03)
      - ``scan_out[0]`` (E11)
-     - 5,016
+     - 5,021
      - 3
      - 2
    * - 1
      - ``scan_in[1]`` (N04)
      - ``scan_out[1]`` (E12)
-     - 4,963
+     - 4,964
      - 4
      - 2
 
 To shift, hold ``scan_en`` high and run ``clk`` at up to 20 MHz, the
 frequency of the ``scan`` constraints. Each rising edge shifts both chains by
-one flop, so a load or an unload takes 5,016 cycles, 250.8 us at 20 MHz. The
+one flop, so a load or an unload takes 5,021 cycles, 251.1 us at 20 MHz. The
 tester changes ``scan_in`` and ``scan_en`` 0 to 10 ns after the rising edge of
 ``clk`` (see Port timing). ``scan_out`` is valid between the earliest and the
 latest output of the ``scan`` mode in the Port timing table. The hold margins
@@ -767,21 +767,22 @@ project's records list, and each row can be removed or changed on its own.
      - State
      - Recorded in
    * - mutant survivors
-     - The sign-off's mutant check passes with 26 of 30 caught over all
-       modules and 20 of 20 in control logic. Its four survivors (a register
-       whose reset changes no output, the DRAIN decode, a test-mode reset
-       bypass and a staged bound's enable term) have no test that catches
-       them; ``make mutant-proofs`` proves two of release 2.0's kinds equal.
-     - run record Release 2.1
+     - The sign-off's mutant check passes with 27 of 30 caught over all
+       modules and 20 of 20 in control logic. Its three survivors (a register
+       whose reset changes no output, a test-mode reset bypass and a staged
+       bound's enable term) have no test that catches them; ``make
+       mutant-proofs`` proves two of release 2.0's kinds equal.
+     - run record Release 2.2
    * - extra DRC rules
      - The kit's extra DRC rules are left out of the sign-off runs, as its
        release bars leave them out for a block of over 10,000 cells, and run
        in a configuration of their own. On release 1.1's GDS they found
        ``Slt.c`` on the ten supply feeds (fixed at the cause, the feeds are
-       now fingers of at most 30 um). On release 2.0's frozen GDS and its
-       ECO's, and on release 2.1's frozen GDS, they ran to the end with no
-       marker; on release 2.1's ECO GDS they were stopped for time
-     - run records Release 2.0 and Release 2.1
+       now fingers of at most 30 um). On the frozen GDS and the ECO's GDS of
+       releases 2.0 and 2.2, and on release 2.1's frozen GDS, they ran to the
+       end with no marker; on release 2.1's ECO GDS they were stopped for
+       time
+     - run records Release 2.0, Release 2.1 and Release 2.2
    * - RTL simulation from a random state
      - The SPI domain has no clock while ``rst_n`` is low, and the lane's port
        assertions are evaluated at every clock edge while reset is high, so a
@@ -795,9 +796,17 @@ project's records list, and each row can be removed or changed on its own.
        layout, and ``make eco-nets`` lists them: those that the ECO
        reconnected and neighbours that the router moved to make room, which
        keep their connections. The ECO routes 18 nets again.
-     - run record Release 2.1
+     - run record Release 2.2
+   * - the ECO's copy
+     - The ECO's targets remake its patched copy of the project whenever a
+       committed file's content has changed, a record run's
+       ``runs/signoff.csv`` included, while the copy's build folder stays. A
+       sign-off running in the copy at that time fails on missing files, as
+       the ECO's first run under the release bars of release 2.2 did. Run
+       the ECO's sign-off after every make target of the ECO has ended.
+     - run record Release 2.2
    * - scan test time
-     - The chains hold 5,016 and 4,963 flops against the 4,000 planned, so one
+     - The chains hold 5,021 and 4,964 flops against the 4,000 planned, so one
        load takes 250 us at 20 MHz. The two scan pads fix the chain count,
        and the test time is accepted.
      - Outwash-BLM design review, S9
@@ -806,9 +815,8 @@ project's records list, and each row can be removed or changed on its own.
        threshold and cascade memories, which only the coincidence of the
        heaviest draw wakes, at 0.1 mW, since it takes a memory's access power
        from the state of its pins over the time analysed. The highest 1 us
-       slice, analysed apart, gives 62.11 mW against
-       39.93 mW over the window, and the core supply is to be
-       planned for it.
+       slice, analysed apart, gives 62.57 mW against 40.55 mW over the
+       window, and the core supply is to be planned for it.
      - Outwash-BLM specification, Heaviest draw
 
 Hand-off views

@@ -650,11 +650,11 @@ synchronizer.
      - Segments
      - Lockup latches
    * - 0
-     - 5,016
+     - 5,021
      - 3
      - 2
    * - 1
-     - 4,963
+     - 4,964
      - 4
      - 2
 
@@ -1223,28 +1223,33 @@ reported beside it with its own change, and it must not rise above release
      - Release 1.1 (run record Release 1.1)
      - Release 2.0 (run record Release 2.0)
      - Release 2.1 (run record Release 2.1)
+     - Release 2.2 (run record Release 2.2)
    * - power over the 10 us window
      - 59.21 mW
      - 39.91 mW
      - 39.93 mW
+     - 40.55 mW
    * - static IR drop over the window, pads as the only sources
      - 0.363 % (4.4 mV)
      - 0.287 % (3.4 mV)
      - 0.287 % (3.4 mV)
+     - 0.318 % (3.8 mV)
    * - power over the highest 1 us slice
      - 75.86 mW (960.2 to 961.2 us)
      - 61.83 mW (960.2 to 961.2 us)
      - 62.11 mW (960.2 to 961.2 us)
+     - 62.57 mW (960.2 to 961.2 us)
    * - static IR drop over that slice
      - 0.441 % (5.3 mV)
      - 0.383 % (4.6 mV)
      - 0.386 % (4.6 mV)
+     - 0.414 % (5.0 mV)
 
 At 1.25 times release 1.1's highest slice, 94 mW, the drop scaled to 0.55 %
 against the limit of 2 % (Power grid), and the design used 63 % of the grid's
-design value of 150 mW. The highest slices of releases 2.0 and 2.1 are lower,
-so that margin grows: at 1.25 times release 2.1's 62.11 mW the drop scales to
-0.48 %.
+design value of 150 mW. The highest slices of releases 2.0 to 2.2 are lower,
+so that margin grows: at 1.25 times release 2.2's 62.57 mW the drop scales to
+0.52 %.
 
 The savings were judged before routing with ``make power-estimate``, which
 runs the workload on the netlist of the clock tree stage with placement
@@ -1652,8 +1657,8 @@ utilization, decap share, spare-cell reach, TopMetal2 spacing, clock insertion
 and skew, the floorplan and scan targets, and the equivalence of the final
 netlist with the RTL with ``test_mode`` free, since the sign-off's check holds
 it at 0. The design review lists what each finding is covered by. The
-testbench passes all 18 runs on the RTL of release 2.1, which cover 99.1 % of
-its lines and 98.9 % of its branches (run record Release 2.1).
+testbench passes all 18 runs on the RTL of release 2.2, which cover 99.1 % of
+its lines and 98.9 % of its branches (run record Release 2.2).
 
 Clock gates
 ~~~~~~~~~~~
