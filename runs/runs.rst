@@ -176,3 +176,12 @@ parentheses; the rows before the frozen layout give only the second.
      - 0
      - 1.029
      - 12-release-2.1
+   * - release 2.2: the cancel toggle (S21), release 2.0's flow, from a clean checkout
+     - GDS, full sign-off, record and release runs
+     - +0.423
+     - 0
+     - +0.068
+     - 900 (0 short)
+     - 0
+     - 1.044
+     - 13-release-2.2
