@@ -1,6 +1,171 @@
 Outwash-BLM release notes
 =========================
 
+Release 2.2
+-----------
+
+Release 2.2 mends the SPI request handshake once more (design review S21) in
+the RTL of record, on a new layout by release 2.0's flow, with the same
+pinout, outline and settings. The permit force is made again as the one
+metal-only ECO, on release 2.2's frozen database.
+
+The figures of this release come from the release run (run record Release
+2.2) of commit 6e4232e, from a clean checkout with the locked limits beside
+it: ``make views check-liberty``, the sign-off with ``--record`` on the design
+and ``make eco-signoff SIGNOFF_FLAGS=--record`` beside it, ``make -k checks
+equiv-final`` and ``make eco-checks``, the sign-off with ``--release`` on the
+design and on the ECO, ``make power-report``, ``make power-peak`` and ``make
+path-report`` on the design and the first two on the ECO. The commits after
+it change documents, comments and records only. Release 2.2 is **signed off**: SIGNOFF PASS, also
+under the release bars, and so is the permit-force ECO on it.
+
+Changes
+~~~~~~~
+
+- RTL: a request edge while a request waits toggles a cancel, with a
+  synchronizer into the register file and an answer back, and the request
+  toggles only with every earlier request and cancel answered. The register
+  file answers a cancel seen while its request is pending without executing
+  either, and one seen after it has taken the request without doing
+  anything, so each request executes once at most (S21). Six flops added.
+- Testbench: a test in the ``spi`` run of a waiting THR_DATA write or read
+  with ``clk`` running again before and after the next frame's request edge,
+  and of a frame while a cancel waits, failing on release 2.1's RTL with six
+  errors.
+- Sign-off: the cancel toggle and its answer are listed as synchronizer
+  crossings, and the held fields' reasons state the new load rule.
+- ``make gate-equiv`` compares the clock gates with release 1.1's RTL with
+  both SPI request changes applied to it.
+- The permit-force ECO script takes the write strobe of CONTROL from
+  CONTROL[0] where synthesis built CONTROL[1] without the AND-OR.
+- Interface and specification: the outcome of a request edge while a request
+  or cancel waits, for every time at which ``clk`` can run again, the crossing
+  table, and the errata.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 2.2
+     - Permit-force ECO on it
+   * - ``signoff run ... --record``
+     - **SIGNOFF PASS**, 30 passed
+     - **SIGNOFF PASS**, 30 passed
+   * - ``signoff run ... --release``
+     - **SIGNOFF PASS**, 31 passed
+     - **SIGNOFF PASS**, 31 passed, in a second run (the first failed on a copy remade beside it; see the run record)
+
+Both databases: power goal met (40.55 mW against 53.3 mW), die-area goal met,
+setup +0.423 ns, hold +0.068 ns, DRC 0, LVS passed, bench 18 of 18, coverage
+99.1 % of lines and 98.9 % of branches, gatesim 24 of 24, mutants 27 of 30
+(20 of 20 in control logic). The ECO's frozen table and cell goals passed (no
+cell added, removed, moved or resized; every base layer identical to release
+2.2's). The project's scan, BIST, four-state reset, permit, utilization,
+decap, spare, TopMetal2 and clock checks pass on both, and ``make
+equiv-final`` proves release 2.2's netlist equal to the RTL with
+``test_mode`` free. The kit's extra DRC rules, in their own configuration,
+ran to the end on the frozen GDS and on the ECO's with no marker (the main
+rules' 745 ``Pad.fR`` markers inside the kit's cells are not counted).
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Over the workload's window, 955.199 to 965.178 us, the sign-off gives
+40.55 mW on both databases, against the goal of 53.3 mW, and a drop of
+0.318 % (3.81 mV). Over the highest 1 us slice, 960.199 to 961.199 us
+(``make power-peak``), it gives 62.57 mW on both, against release 1.1's
+75.86 mW, and a drop of 0.414 % (4.97 mV). The project's own report gives
+40.13 mW over the window and 61.54 mW over that slice.
+
+Views
+~~~~~
+
+Built by the release run; the build of commit 0173317 and the ECO made on it
+at commit 535a44a gave the same SHA-256 for both GDS, and the small views
+equal the committed ones under ``views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Bytes
+     - SHA-256
+   * - ``eco/outwash_blm.gds``
+     - 127,831,072
+     - ``5d9cace559899a0144968c25d79b224994d05da841d2ba0e3199f685ad76e9cc``
+   * - ``eco/outwash_blm.v``
+     - 8,385,121
+     - ``2125b2a81e8352e7c111db1452dc0a3fd080182421e34ffceb49d29e84b3c111``
+   * - ``eco/outwash_blm_lvs.v``
+     - 16,886,827
+     - ``be6b6691ca04142e04f1cc1ddb754e70af2ee5a649853d0155515ed6cf36b7bd``
+   * - ``eco/outwash_blm_spares.csv``
+     - 105,538
+     - ``86492177ebac660fe9befe6a0fc17e16b72feb196bcb7c1bea6a3111dfd531eb``
+   * - ``eco/outwash_blm_xor.txt``
+     - 516
+     - ``b7b18b6e4db98a73334857cc1ae74a1ef0c576f19536d6588d01e72f853a40f1``
+   * - ``outwash_blm.gds``
+     - 127,834,290
+     - ``38fb00aa517e81256b96bed3ccaf8cee4512e9f74817ac0056ba89efef25052c``
+   * - ``outwash_blm.lef``
+     - 29,180
+     - ``ca562d9118ce052be1befa912ab4ff2281589b85f6310c16080953ec8def8793``
+   * - ``outwash_blm.v``
+     - 8,384,785
+     - ``48e065d8211ed75f80ad348f32473af35bd493eff37caa2a8c194e2946216f86``
+   * - ``outwash_blm_bist.sdc``
+     - 28,006
+     - ``873b5988bf01bcd15b49cc20663cb2a35d4bcaf75eab6962480e25868ba9e8e8``
+   * - ``outwash_blm_bist.txt``
+     - 202
+     - ``a1e6240a755521ec836f0ae6f24ef4c572b09a5ecd9743008c1c68ba64f94f5a``
+   * - ``outwash_blm_fast.lib``
+     - 244,223
+     - ``756ed658c337f08dd3de05414ad71422517f58e6a9ea1385a31f5b347ee8bf11``
+   * - ``outwash_blm_fast.spef``
+     - 79,214,048
+     - ``ec17eb080ac6eeb9a2864b6fe3b9a7d48f3d4898c6220d31cf1ac23e46bf1487``
+   * - ``outwash_blm_func.sdc``
+     - 28,006
+     - ``292312a7e280af427633b15455717f0d8107cfda05751b683024c3b6aa460eed``
+   * - ``outwash_blm_lvs.v``
+     - 16,886,491
+     - ``f79589f529828ca176fec0ac6d7043efdb972b5e6f11a3ca4ef91d080d899967``
+   * - ``outwash_blm_scan.sdc``
+     - 18,596
+     - ``0e45d106e58a33a0bc25732ee141f49151e39f5b080dea14f2d0b0dbd7bfccb3``
+   * - ``outwash_blm_scan.txt``
+     - 432
+     - ``7859296a17c0bb11e05da3cc2c67a8db0ae830f880abd264614310c62456dbc8``
+   * - ``outwash_blm_slow.lib``
+     - 245,144
+     - ``d46d149c35e86ac6c0f6fa2f71af206118771282b3bc20ce5f0cf81cf3efda75``
+   * - ``outwash_blm_slow.spef``
+     - 79,214,049
+     - ``a4bd914302c6c876da36e2698da1a0edd85b785bd6ec65ae6f207bb0da3d41bf``
+   * - ``outwash_blm_spares.csv``
+     - 105,466
+     - ``9ad1b2dfb8f81454e0232e79bd15d46616a3a8802d82565a8b0ff9c5df02afa4``
+   * - ``outwash_blm_typ.lib``
+     - 243,877
+     - ``9beaea50b2116919e3313028c1825f47f1283fb9a1d84127ba51517dde87ab29``
+   * - ``outwash_blm_typ.spef``
+     - 79,214,049
+     - ``29a1f6000b165d47a34152b80502c8ffb36818cc3c335d75f3c9d38a259e0f70``
+
+Open items
+~~~~~~~~~~
+
+- The sign-off's equivalence holds ``test_mode`` at 0; ``make equiv-final``
+  stands in with it free.
+- Three mutant survivors have no new test (see the README).
+- The ECO's targets remake its copy once a record run has changed
+  ``runs/signoff.csv``; the ECO's sign-off must run after them.
+
 Release 2.1
 -----------
 
