@@ -477,7 +477,7 @@ waiting request depends on when the cancel reaches the core:
 
 A cancel waits for ``clk`` as a request does. The core answers it at the 3rd
 or 4th rising edge of ``clk`` after it, or, while the waiting request is
-being executed, as soon as that has been answered. A request edge at the
+being executed, at the edge after the one that answers that request. A request edge at the
 third rising edge of ``spi_sclk`` after the last answer may be taken either
 as a request of its own or as an earlier one.
 
