@@ -212,78 +212,79 @@ port timing below.
      - typical (ns)
      - fast (ns)
    * - ``clk``
-     - 8,725 register clock pins
+     - 8,728 register clock pins
      - rising
-     - 2.93 to 3.25
-     - 1.86 to 2.07
-     - 1.25 to 1.41
+     - 2.66 to 3.04
+     - 1.70 to 1.96
+     - 1.16 to 1.35
    * - ``clk``
      - 12 memory clock pins
      - rising
-     - 2.89 to 3.06
-     - 1.82 to 1.92
-     - 1.22 to 1.30
+     - 2.69 to 2.86
+     - 1.70 to 1.80
+     - 1.15 to 1.21
    * - ``fe_a_clk``
      - 638 register clock pins
      - rising
-     - 1.28 to 1.60
-     - 0.80 to 0.99
-     - 0.52 to 0.64
+     - 2.27 to 2.75
+     - 1.39 to 1.68
+     - 0.87 to 1.06
    * - ``fe_a_clk``
      - 19 register clock pins
      - falling
-     - 1.98 to 2.00
-     - 1.23 to 1.25
-     - 0.79 to 0.80
+     - 2.85 to 2.88
+     - 1.74 to 1.76
+     - 1.13 to 1.14
    * - ``fe_b_clk``
      - 638 register clock pins
      - rising
-     - 1.46 to 1.78
-     - 0.91 to 1.11
-     - 0.61 to 0.72
+     - 1.57 to 1.89
+     - 0.96 to 1.16
+     - 0.62 to 0.73
    * - ``fe_b_clk``
      - 18 register clock pins
      - falling
-     - 2.02
-     - 1.27 to 1.28
-     - 0.82
+     - 1.92
+     - 1.19 to 1.20
+     - 0.76 to 0.77
    * - ``spi_sclk``
-     - 81 register clock pins
+     - 93 register clock pins
      - rising
-     - 0.88 to 0.89
-     - 0.55
-     - 0.35 to 0.36
+     - 1.11 to 1.12
+     - 0.68 to 0.69
+     - 0.44 to 0.45
    * - ``spi_cs_n``
      - 1 register clock pin
      - falling
-     - 1.26
+     - 1.99
+     - 1.25
      - 0.81
-     - 0.53
    * - ``clk`` (scan)
-     - 10,082 register clock pins
+     - 10,097 register clock pins
      - rising
-     - 2.89 to 3.25
-     - 1.84 to 2.07
-     - 1.24 to 1.41
+     - 2.66 to 3.79
+     - 1.70 to 2.36
+     - 1.16 to 1.55
    * - ``clk`` (scan)
      - 12 memory clock pins
      - rising
-     - 2.89 to 3.06
-     - 1.82 to 1.92
-     - 1.22 to 1.30
+     - 2.69 to 2.86
+     - 1.70 to 1.80
+     - 1.15 to 1.21
    * - ``clk`` (scan)
      - 37 register clock pins
      - falling
-     - 3.50 to 3.65
-     - 2.24 to 2.32
-     - 1.50 to 1.54
+     - 3.22 to 3.96
+     - 2.05 to 2.48
+     - 1.37 to 1.65
 
 The specification limits the insertion of ``clk`` to 3.5 ns from the clock
 pad and its skew to 0.6 ns. Counted from the pad's core-side pin, as the
-specification counts them, the extracted database gives 3.09 ns and a skew of 0.36 ns
-at the slow corner with the 5 % late derate of this table. The project's clock
-check (``make check-clock``) times the same parasitics without derates and
-reads 2.95 ns and 0.30 ns (Outwash-BLM specification, Clock tree).
+specification counts them, release 2.2's extracted database gives 2.88 ns and
+a skew of 0.38 ns at the slow corner with the 5 % late derate of this table.
+The project's clock check (``make check-clock``) times the same parasitics
+without derates and reads 2.75 ns and 0.36 ns (Outwash-BLM specification,
+Clock tree).
 
 Port timing
 -----------
@@ -350,97 +351,97 @@ against 12 ns for the permits.
    * - ``fe_a_data[17:0]``, ``fe_a_frame``
      - ``fe_a_clk``
      - setup slack
-     - 2.08
-     - 4.01
-     - 5.08
+     - 3.27
+     - 4.72
+     - 5.50
    * - ``fe_a_data[17:0]``, ``fe_a_frame``
      - ``fe_a_clk``
      - hold slack
-     - 0.70
-     - 0.80
-     - 0.88
+     - 0.78
+     - 0.89
+     - 0.96
    * - ``fe_b_data[17:0]``, ``fe_b_frame``
      - ``fe_b_clk``
      - setup slack
-     - 2.68
-     - 4.39
-     - 5.34
+     - 3.28
+     - 4.76
+     - 5.58
    * - ``fe_b_data[17:0]``, ``fe_b_frame``
      - ``fe_b_clk``
      - hold slack
-     - 0.62
-     - 0.74
-     - 0.84
+     - 0.69
+     - 0.79
+     - 0.88
    * - ``rst_n``
      - none
      - slack to the synchronizers
-     - 0.59
-     - 3.51
-     - 5.14
+     - 1.69
+     - 4.19
+     - 5.56
    * - ``spi_cs_n``, ``spi_mosi``
      - ``spi_sclk``
      - setup slack
-     - 0.31
-     - 1.99
-     - 2.93
+     - 0.56
+     - 2.13
+     - 3.00
    * - ``spi_cs_n``, ``spi_mosi``
      - ``spi_sclk``
      - hold slack
-     - 50.84
-     - 50.51
-     - 50.33
+     - 51.78
+     - 51.06
+     - 50.65
    * - ``irq``, ``permit_a``, ``permit_b``
      - ``clk``
      - latest output
-     - 9.30
-     - 5.69
-     - 3.84
+     - 8.36
+     - 5.15
+     - 3.52
    * - ``irq``, ``permit_a``, ``permit_b``
      - ``clk``
      - earliest output
-     - 7.18
-     - 4.25
-     - 2.83
+     - 6.94
+     - 4.09
+     - 2.72
    * - ``spi_miso``
      - ``spi_sclk``
      - latest output
-     - 7.01
-     - 4.28
-     - 2.91
+     - 8.73
+     - 5.25
+     - 3.46
    * - ``spi_miso``
      - ``spi_sclk``
      - earliest output
-     - 5.43
-     - 3.12
-     - 2.05
+     - 6.12
+     - 3.52
+     - 2.30
    * - ``fe_a_data[17:0]``, ``fe_a_frame``, ``fe_b_data[17:0]``,
        ``fe_b_frame``, ``rst_n``, ``scan_en``, ``scan_in[1:0]``, ``spi_cs_n``,
        ``spi_mosi``
      - ``clk`` (scan)
      - setup slack
-     - 8.69
-     - 11.04
-     - 12.28
+     - 5.46
+     - 8.99
+     - 10.93
    * - ``fe_a_data[17:0]``, ``fe_a_frame``, ``fe_b_data[17:0]``,
        ``fe_b_frame``, ``rst_n``, ``scan_en``, ``scan_in[1:0]``, ``spi_cs_n``,
        ``spi_mosi``
      - ``clk`` (scan)
      - hold slack
-     - 0.28
-     - 0.14
+     - 0.19
+     - 0.08
      - 0.05
    * - ``irq``, ``permit_a``, ``permit_b``, ``scan_out[1:0]``, ``spi_miso``
      - ``clk`` (scan)
      - latest output
-     - 10.37
-     - 6.35
-     - 4.24
+     - 10.48
+     - 6.38
+     - 4.25
    * - ``irq``, ``permit_a``, ``permit_b``, ``scan_out[1:0]``, ``spi_miso``
      - ``clk`` (scan)
      - earliest output
-     - 7.18
-     - 4.25
-     - 2.83
+     - 6.94
+     - 4.09
+     - 2.72
 
 Parasitics: slow slow_1p08V_125C.spef; typical typ_1p20V_25C.spef; fast fast_1p32V_m40C.spef.
 

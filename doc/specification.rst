@@ -1106,8 +1106,9 @@ built tree gave a skew of 0.37 ns at the slow corner (run record Release 2.0).
 These are estimates before routing. On the final database, with the
 parasitics extracted for the hand-off views at each corner, the project's
 clock script (``check-clock``), which counts from the clock pad's core pin,
-measures an insertion of 2.95 ns and a skew of 0.30 ns at the slow corner, and 1.27 ns and 0.14 ns at the fast one for the registers and memory clock pins of
-``clk``. Release 1.1 read an insertion of 2.55 ns and a skew of 0.44 ns at the
+measures on release 2.2 an insertion of 2.75 ns and a skew of 0.36 ns at the
+slow corner, and 1.20 ns and 0.16 ns at the fast one for the registers and
+memory clock pins of ``clk`` (run record Release 2.2). Release 1.1 read an insertion of 2.55 ns and a skew of 0.44 ns at the
 slow corner, and 1.11 ns and 0.19 ns at the fast one.
 
 Power grid

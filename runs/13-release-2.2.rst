@@ -506,6 +506,19 @@ What was not run
 ``.ci/run`` passed as a whole from a clean checkout of commit 12022d1 with
 an empty ``HOME`` (1,387 s), whose RTL, testbench, constraints and flow are
 the release run's. The ECO's copy holds no locked limits, so its lock check
-is N/A in each of its runs. ``make eco-paths``, ``make clock-insertion`` and
-``make pad-list`` were not run for this release.
+is N/A in each of its runs.
+
+``make clock-insertion``, ``make pad-list`` and ``make eco-paths`` ran after
+the release runs in the same build. The first two write the clock insertion
+and port timing tables of the integration notes, which now hold release 2.2's
+figures. Through the nets that the ECO added or reconnected, the worst setup
+slack at the slow corner is +3.765 ns on a clocked path and +2.407 ns on the
+new register's reset, and the worst hold slack at the fast corner +0.235 ns:
+
+.. code-block:: text
+
+   net eco_permit_a_next: slack +3.765 ns (clk)
+   net net6793: slack +2.407 ns (asynchronous)
+   net eco_permit_force_next: slack +0.235 ns (clk)
+   net u_core.u_regfile.command_data[2]: slack +0.235 ns (clk)
 
