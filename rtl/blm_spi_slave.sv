@@ -31,6 +31,7 @@ module blm_spi_slave (
   logic        cancel_acknowledge_sync;
   logic        answered;
   logic        cancel_answered;
+  logic        cancel_made;
   logic        idle;
   logic        request_edge;
   logic        read_request;
@@ -144,7 +145,11 @@ module blm_spi_slave (
   // the fields load and the request toggles only with no request or cancel waiting, so every toggle
   // that the register file takes carries fields of its own. A request made while one waits toggles the
   // cancel instead, which the register file takes as cancelling the waiting request if it has not yet
-  // taken that one, and as nothing otherwise. A request made while a cancel waits is dropped
+  // taken that one, and as nothing otherwise, and one made after a cancel, before the next request of
+  // its own, is dropped. Whether a cancel has been made since the last request of its own is kept in
+  // cancel_made on spi_sclk, not read from the two answers: the register file can answer a request and
+  // its cancel at one clk edge, which the two synchronizers may pass on at different spi_sclk edges.
+  // idle needs both answers, so either order only delays a request of its own
   assign answered = acknowledge_sync == request;
   assign cancel_answered = cancel_acknowledge_sync == cancel;
   assign idle = answered && cancel_answered;
@@ -177,10 +182,13 @@ module blm_spi_slave (
     if (!domain_rst_n) begin
       request <= 1'b0;
       cancel <= 1'b0;
+      cancel_made <= 1'b0;
     end else if (request_edge && idle) begin
       request <= !request;
-    end else if (request_edge && !answered && cancel_answered) begin
+      cancel_made <= 1'b0;
+    end else if (request_edge && !cancel_made) begin
       cancel <= !cancel;
+      cancel_made <= 1'b1;
     end
   end
 
