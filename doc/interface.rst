@@ -468,12 +468,18 @@ waiting request depends on when the cancel reaches the core:
    * - Cancel made
      - Waiting request
    * - with ``clk`` stopped, or before the first rising edge of ``clk`` after
-       it runs again
+       it runs again, where ``clk`` made no rising edge after the waiting
+       request's edge
      - cancelled, never executed
    * - at that first rising edge
      - cancelled, or executed once
    * - after it, also after the core has answered the request
      - executed once
+
+A waiting request whose edge came one rising edge of ``clk`` before ``clk``
+stopped is cancelled or executed once, and one whose edge came two or more
+rising edges before is executed once, at the 4th or 5th edge of ``clk`` after
+its edge, counting the edges before the stop.
 
 A cancel waits for ``clk`` as a request does. The core answers it at the 3rd
 or 4th rising edge of ``clk`` after it, or, while the waiting request is
