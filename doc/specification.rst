@@ -345,8 +345,14 @@ answers equal their toggles, so a request that waits while ``clk`` is stopped
 keeps its own direction, address and data through any later frame, and every
 request toggle that the register file takes carries fields of its own. A
 request edge while a request waits toggles a cancel instead, a second toggle
-with a synchronizer and an answer of its own, and a request edge while a
-cancel waits is dropped. The register file decides the cancel's outcome,
+with a synchronizer and an answer of its own, and a later request edge is
+dropped until the next request of its own. The SPI target keeps whether a
+cancel has been made since that request in a flag of its own, set with the
+cancel toggle and cleared with the request toggle, and does not read it from
+the answers. The register file can answer a request and its cancel at one
+``clk`` edge, which the two answer synchronizers can pass on one ``spi_sclk``
+edge apart, and the request toggles only with both returned, so either order
+only delays the next request of its own. The register file decides the cancel's outcome,
 since only it knows whether it has taken the waiting request. A cancel that
 it sees while that request is still pending answers both without executing,
 and one that it sees after taking the request is only answered, so each
@@ -472,7 +478,10 @@ through a reset-hold flop that ``rst_n`` sets, so it never leaves reset on an
    * - SPI request and cancel to ``clk``, their answers to ``spi_sclk``
      - toggles through two-flop synchronizers; fields loaded only with a
        request toggle made with every earlier request and cancel answered,
-       held until both answers return
+       held until both answers return. The two answers can change at one
+       ``clk`` edge and arrive one ``spi_sclk`` edge apart. The SPI target
+       needs both before the next request toggle and takes a cancel from its
+       own flag, never from one answer alone
    * - ``spi_cs_n`` to the SPI resets
      - reset-hold flop on the falling edge of ``spi_cs_n``, which falls at
        least 50 ns before the first rising edge of ``spi_sclk``

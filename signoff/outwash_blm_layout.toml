@@ -185,7 +185,7 @@ from = [
     "u_core.u_regfile.spi_acknowledge",
     "u_core.u_regfile.spi_cancel_acknowledge",
 ]
-reason = "request and cancel toggles of the SPI port, and the register file's answer toggle for each"
+reason = "request and cancel toggles of the SPI port, and the register file's answer toggle for each; the two answers can change at one clk edge and reach spi_sclk one edge apart, and the SPI target waits for both before it toggles the request and decides a cancel from its own flag, so either order gives an outcome that the interface allows"
 
 [[crossing]]
 scheme = "qualified"
