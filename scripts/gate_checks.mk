@@ -5,7 +5,7 @@ GATE_EQUIV_DIR ?= $(BUILD)/gate_equiv
 GATE_EQUIV_UNITS := tests/cases/gate_equiv_units.txt
 RELEASE_1_1 := 943b643
 # later functional changes of the RTL, applied to release 1.1's before the gates are compared
-RELEASE_1_1_CHANGES := 749e6a8 0173317
+RELEASE_1_1_CHANGES := 749e6a8 0173317 39d144a
 RELEASE_1_1_PATCH := eco/release_1_1.patch
 GATE_EQUIV_BUDGET_S ?= 600
 
