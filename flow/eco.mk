@@ -57,7 +57,7 @@ $(ECO_PNR)/7_final.gds: $(ECO_PNR)/7_final.def FORCE
 ECO_VIEWS_DIR := $(VIEWS_DIR)/eco
 ECO_COMMIT = $(shell git -c core.abbrev=7 log -1 --format=%h -- $(LAYOUT_SOURCES) $(ECO_PATCH) \
   flow/eco_permit_force.tcl 2>/dev/null)
-ECO_RUN := 13-release-2.2
+ECO_RUN := 14-release-2.3
 
 $(ECO_VIEWS_DIR)/$(TOP).gds: $(ECO_PNR)/7_final.gds
 	@mkdir -p $(@D)

@@ -210,7 +210,7 @@ VIEW_INPUTS := $(FINAL).odb flow/views.tcl $(SDC_FUNC) $(SDC_SCAN) $(SDC_BIST)
 LAYOUT_SOURCES := $(sort $(filter-out $(BUILD)/%,$(RTL) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk \
   $(FLOORPLAN_INPUTS) $(PDN_INPUTS) $(PLACE_INPUTS) $(CTS_INPUTS) $(ROUTE_INPUTS) $(FINISH_INPUTS) $(GDS_INPUTS)))
 LAYOUT_COMMIT = $(shell git -c core.abbrev=7 log -1 --format=%h -- $(LAYOUT_SOURCES) 2>/dev/null)
-LAYOUT_RUN := 13-release-2.2
+LAYOUT_RUN := 14-release-2.3
 view_header = python3 scripts/view_header.py --generator '$(1)' --commit '$(LAYOUT_COMMIT)' --run '$(LAYOUT_RUN)' $(2) $@
 
 $(VIEW_WORK)/model.sdc: $(SDC_FUNC)
