@@ -359,6 +359,97 @@ task automatic cancel_timing();
   restart_clocks(1'b1);
 endtask
 
+// A waiting write and its cancel, both made with clk stopped, are answered at one clk edge, the 3rd after
+// the restart (or the 4th). A THR_DATA read then makes its request 2, 3 or 4 spi_sclk edges after that
+// answer, with clk stopped again. A cancel has been made since the last request of its own, so the read is
+// dropped at the 2nd edge and waits as a request of its own at the 4th; at the 3rd it may be either. A write
+// with clk running 100 ns before its request edge follows: it executes after a dropped read and is a late
+// cancel of a waiting one. Here both answers pass their synchronizers at one spi_sclk edge, and make
+// spi-answer-order runs the case again with the request's answer one edge behind the cancel's.
+localparam int ORDER_CASES = 3;
+localparam real ORDER_EDGE_NS = 20.0;
+localparam real ORDER_STOP_NS = 50.0;
+localparam logic [10:0] ORDER_ADDRESS = CANCEL_BASE + 11'd1;
+localparam logic [31:0] ORDER_IRQ = 32'h0000_0C30;
+
+int order_edges [ORDER_CASES] = '{2, 3, 4};
+
+task automatic answer_order();
+  logic [31:0] data;
+  logic [31:0] address;
+  logic [31:0] irq_enable;
+  realtime grid;
+  realtime restart;
+  realtime answer;
+  realtime start;
+  real half;
+
+  half = period_ns / 2.0;
+  stop_clocks();
+  restart_clocks(1'b0);
+  spi_write(blm_pkg::REG_IRQ_ENABLE, 32'h0);
+  foreach (order_edges[index]) begin
+    int edge_count;
+    bit own;
+    bit dropped;
+    string outcome;
+    edge_count = order_edges[index];
+    spi_write(blm_pkg::REG_THR_ADDR, 32'(ORDER_ADDRESS));
+
+    // waiting write and its cancel; clk stops low and keeps its edges on a grid of half periods
+    @(posedge clk);
+    grid = $realtime;
+    stop_clocks();
+    spi_write(blm_pkg::REG_IRQ_ENABLE, 32'h0000_0F00);
+    spi_write(blm_pkg::REG_IRQ_ENABLE, 32'h0000_3000);
+
+    // read already running when clk restarts, its 8th edge the edge_count-th after the answer. The first
+    // spi_sclk edge comes 20 ns after the 3rd clk edge, so an answer at the 4th counts the same
+    restart = grid + half * $ceil(($realtime + 800.0 - grid) / half);
+    answer = restart + 2.0 * period_ns;
+    start = answer + ORDER_EDGE_NS + 100.0 * real'(edge_count - 1) - 750.0;
+    #(start - $realtime);
+    fork
+      begin
+        #(restart - half / 2.0 - $realtime);
+        restart_clocks(1'b0);
+        repeat (3) @(posedge clk);
+        answer = $realtime;
+        #(ORDER_STOP_NS);
+        stop_clocks();
+      end
+      spi_frame(1'b0, blm_pkg::REG_THR_DATA, 32'h0, data);
+    join
+    if (spi_edge_time[8 - edge_count] - answer < ORDER_EDGE_NS - 0.5
+        || spi_edge_time[8 - edge_count] - answer > ORDER_EDGE_NS + 0.5)
+      fail($sformatf("answer order: edge %0d of the read came %.1f ns after the answer, expected %.1f ns",
+                     9 - edge_count, spi_edge_time[8 - edge_count] - answer, ORDER_EDGE_NS));
+    if (data !== 32'h0)
+      fail($sformatf("answer order: the read %0d edges after the answer shifted out %08h, expected 0", edge_count,
+                     data));
+
+    // write with clk running again 100 ns before its request edge
+    restart_frame(blm_pkg::REG_IRQ_ENABLE, ORDER_IRQ, 100.0);
+    wait_cycles(CANCEL_RUN_CYCLES);
+    spi_read(blm_pkg::REG_THR_ADDR, address);
+    spi_read(blm_pkg::REG_IRQ_ENABLE, irq_enable);
+    own = address === 32'(ORDER_ADDRESS + 11'd1) && irq_enable === 32'h0;
+    dropped = address === 32'(ORDER_ADDRESS) && irq_enable === ORDER_IRQ;
+    outcome = own ? "a request of its own" : dropped ? "dropped" : "lost with the write";
+    $display("answer order: read %0d edges after the answer: %s (THR_ADDR %0h, IRQ_ENABLE %0h)", edge_count,
+             outcome, address, irq_enable);
+    if (!own && !dropped)
+      fail($sformatf("answer order: read %0d edges after the answer and the write both lost (THR_ADDR %0h, IRQ_ENABLE %0h)",
+                     edge_count, address, irq_enable));
+    else if ((edge_count < 3 && !dropped) || (edge_count > 3 && !own))
+      fail($sformatf("answer order: the read %0d edges after the answer was %s, expected %s", edge_count, outcome,
+                     edge_count < 3 ? "dropped" : "a request of its own"));
+    if (irq_enable !== 32'h0)
+      spi_write(blm_pkg::REG_IRQ_ENABLE, 32'h0);
+  end
+  restart_clocks(1'b1);
+endtask
+
 task automatic run_spi();
   logic [31:0] data;
   logic [31:0] counter;
@@ -571,4 +662,5 @@ task automatic run_spi();
   held_request_fields();
   cancelling_read();
   cancel_timing();
+  answer_order();
 endtask
