@@ -54,6 +54,7 @@ include scripts/checks.mk
 include scripts/reports.mk
 include scripts/integration.mk
 include scripts/test_mode_exit.mk
+include scripts/spi_answer_order.mk
 include scripts/mutant_proofs.mk
 include scripts/workload_events.mk
 include scripts/gate_checks.mk
@@ -140,7 +141,7 @@ model-check:
 
 # continuous integration
 test: signoff-ci model-check workload-events test-mode-exit gate-equiv gate-equiv-open gate-wrong-enable \
-  gate-wrong-enable-selftest gate-cosim \
+  gate-wrong-enable-selftest gate-cosim spi-answer-order \
   equiv-placed early check-floorplan check-selftest
 
 clean:
