@@ -387,12 +387,33 @@ sign-off checks by their name in the sign-off command.
        1000 ns before its request edge, each reading back THR_ADDR,
        IRQ_ENABLE and both words; a third whole frame while the cancel
        waits, which is dropped)
+   * - S22
+     - The SPI target made a second cancel, and the next frame that the
+       interface takes as a request of its own was dropped, when the register
+       file answered a request and its cancel at one ``clk`` edge and the
+       request's answer passed its synchronizer one ``spi_sclk`` edge after
+       the cancel's. A request edge in between saw the request waiting and
+       the cancel answered, which the cancel condition took as no cancel
+       made. A THR_DATA read at the third ``spi_sclk`` edge after that answer
+       and a later whole write of IRQ_ENABLE both did nothing.
+     - high
+     - Release 2.3: the SPI target keeps whether a cancel has been made since
+       the last request of its own in a flag of its own, set with the cancel
+       toggle and cleared with the request toggle, and no longer reads it
+       from the two answers.
+     - ``spi`` (a waiting write and its cancel answered at one edge, a read
+       2, 3 and 4 ``spi_sclk`` edges after the answer and a whole write with
+       ``clk`` running 100 ns before its request edge, reading back THR_ADDR
+       and IRQ_ENABLE); ``spi-answer-order`` (the same run with one more
+       stage on the request's answer, which must pass, and with release
+       2.2's cancel condition on top, which must fail on that case)
 
-S17 to S21 are faults of the request handshake between the SPI target and
+S17 to S22 are faults of the request handshake between the SPI target and
 the register file. S17 to S20 were found in release 2.0's RTL after its
 layout, and release 2.1 mends them in the RTL of record on a new layout run.
 S21 was found in release 2.1's RTL after its layout, and release 2.2 mends it
-in the same way.
+in the same way. S22 was found in release 2.2's RTL after its layout, and
+release 2.3 mends it in the same way.
 
 The review of the S12 fix also found no fault in the ways into and out of
 test mode other than S14, in scan shift and capture, in the functional and

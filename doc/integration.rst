@@ -754,6 +754,14 @@ Errata
        request a second time and is itself lost. Let ``clk`` run again only
        after the next frame's request edge, or 500 ns or more before it
      - fixed in 2.2, in the RTL of record (Outwash-BLM interface, SPI)
+   * - S22, a frame just after a waiting request and its cancel are answered
+     - 2.2: a frame whose request edge comes at the third rising edge of
+       ``spi_sclk`` after the core has answered a waiting request and its
+       cancel at one edge can make a second cancel, and the next frame that
+       is a request of its own is then dropped. Let ``clk`` run five edges
+       after each request edge, so that no request waits and no cancel is
+       made
+     - fixed in 2.3, in the RTL of record (Outwash-BLM interface, SPI)
 
 Known limitations
 -----------------
