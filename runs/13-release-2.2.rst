@@ -161,7 +161,7 @@ repeats here. The figures against release
      - 0.318 % (3.81 mV)
    * - synthesized cells (sign-off); placed standard cells (own script)
      - 34,228; 48,221
-     - 34,275; 48,223
+     - 34,275; 49,818
    * - cell area; utilization (own script)
      - 1.0291 mm2; 52.05 %
      - 1.0440 mm2; 52.43 %
