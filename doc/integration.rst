@@ -32,10 +32,10 @@ The core grid was sized for 150 mW (125 mA), a vectorless estimate of the
 placed design, which puts about 25 mA on each core supply pad. The heaviest
 draw that the requirements define, every channel in the top range while an
 energy step reloads the threshold cache and the level-9 window rolls over, is
-made by the testbench's workload run. On release 2.2's final database the
-sign-off gives 40.55 mW and a static drop of 0.318 % (3.8 mV) over the run's
-10 us window around it, and 62.57 mW and 0.414 % (5.0 mV) over its highest
-1 us slice (run record Release 2.2). Release 1.1 gave 59.2 mW and
+made by the testbench's workload run. On release 2.3's final database the
+sign-off gives 39.82 mW and a static drop of 0.295 % (3.5 mV) over the run's
+10 us window around it, and 61.68 mW and 0.403 % (4.8 mV) over its highest
+1 us slice (run record Release 2.3). Release 1.1 gave 59.2 mW and
 0.363 % over the window, and 75.9 mW and 0.441 % over the slice. The core
 supply should be planned for the slice's figure, which may not exceed release
 1.1's 75.9 mW, about 63 mA or 13 mA on each core supply pad. While the chip was
@@ -212,78 +212,78 @@ port timing below.
      - typical (ns)
      - fast (ns)
    * - ``clk``
-     - 8,728 register clock pins
+     - 8,727 register clock pins
      - rising
-     - 2.66 to 3.04
-     - 1.70 to 1.96
-     - 1.16 to 1.35
+     - 2.74 to 3.16
+     - 1.74 to 2.00
+     - 1.18 to 1.35
    * - ``clk``
      - 12 memory clock pins
      - rising
-     - 2.69 to 2.86
-     - 1.70 to 1.80
-     - 1.15 to 1.21
+     - 2.74 to 2.93
+     - 1.73 to 1.84
+     - 1.16 to 1.24
    * - ``fe_a_clk``
      - 638 register clock pins
      - rising
-     - 2.27 to 2.75
-     - 1.39 to 1.68
-     - 0.87 to 1.06
+     - 1.70 to 1.90
+     - 1.04 to 1.18
+     - 0.66 to 0.76
    * - ``fe_a_clk``
      - 19 register clock pins
      - falling
-     - 2.85 to 2.88
-     - 1.74 to 1.76
-     - 1.13 to 1.14
+     - 2.01 to 2.03
+     - 1.25 to 1.26
+     - 0.80 to 0.81
    * - ``fe_b_clk``
      - 638 register clock pins
      - rising
-     - 1.57 to 1.89
-     - 0.96 to 1.16
-     - 0.62 to 0.73
+     - 1.44 to 1.65
+     - 0.90 to 1.03
+     - 0.60 to 0.67
    * - ``fe_b_clk``
      - 18 register clock pins
      - falling
-     - 1.92
-     - 1.19 to 1.20
-     - 0.76 to 0.77
+     - 1.78
+     - 1.12
+     - 0.72
    * - ``spi_sclk``
-     - 93 register clock pins
+     - 94 register clock pins
      - rising
-     - 1.11 to 1.12
-     - 0.68 to 0.69
-     - 0.44 to 0.45
+     - 0.92 to 0.93
+     - 0.57 to 0.58
+     - 0.37 to 0.38
    * - ``spi_cs_n``
      - 1 register clock pin
      - falling
-     - 1.99
-     - 1.25
+     - 1.27
      - 0.81
+     - 0.54
    * - ``clk`` (scan)
      - 10,097 register clock pins
      - rising
-     - 2.66 to 3.79
-     - 1.70 to 2.36
-     - 1.16 to 1.55
+     - 2.74 to 3.22
+     - 1.74 to 2.04
+     - 1.18 to 1.37
    * - ``clk`` (scan)
      - 12 memory clock pins
      - rising
-     - 2.69 to 2.86
-     - 1.70 to 1.80
-     - 1.15 to 1.21
+     - 2.74 to 2.93
+     - 1.73 to 1.84
+     - 1.16 to 1.24
    * - ``clk`` (scan)
      - 37 register clock pins
      - falling
-     - 3.22 to 3.96
-     - 2.05 to 2.48
-     - 1.37 to 1.65
+     - 3.22 to 3.40
+     - 2.07 to 2.17
+     - 1.39 to 1.44
 
 The specification limits the insertion of ``clk`` to 3.5 ns from the clock
 pad and its skew to 0.6 ns. Counted from the pad's core-side pin, as the
-specification counts them, release 2.2's extracted database gives 2.88 ns and
-a skew of 0.38 ns at the slow corner with the 5 % late derate of this table.
+specification counts them, release 2.3's extracted database gives 3.00 ns and
+a skew of 0.42 ns at the slow corner with the 5 % late derate of this table.
 The project's clock check (``make check-clock``) times the same parasitics
-without derates and reads 2.75 ns and 0.36 ns (Outwash-BLM specification,
+without derates and reads 2.85 ns and 0.37 ns (Outwash-BLM specification,
 Clock tree).
 
 Port timing
@@ -351,97 +351,97 @@ against 12 ns for the permits.
    * - ``fe_a_data[17:0]``, ``fe_a_frame``
      - ``fe_a_clk``
      - setup slack
-     - 3.27
-     - 4.72
-     - 5.50
+     - 2.56
+     - 4.31
+     - 5.28
    * - ``fe_a_data[17:0]``, ``fe_a_frame``
      - ``fe_a_clk``
      - hold slack
-     - 0.78
-     - 0.89
-     - 0.96
+     - 0.77
+     - 0.84
+     - 0.91
    * - ``fe_b_data[17:0]``, ``fe_b_frame``
      - ``fe_b_clk``
      - setup slack
-     - 3.28
-     - 4.76
-     - 5.58
+     - 2.32
+     - 4.16
+     - 5.19
    * - ``fe_b_data[17:0]``, ``fe_b_frame``
      - ``fe_b_clk``
      - hold slack
-     - 0.69
-     - 0.79
-     - 0.88
+     - 0.74
+     - 0.82
+     - 0.89
    * - ``rst_n``
      - none
      - slack to the synchronizers
-     - 1.69
-     - 4.19
-     - 5.56
+     - 1.38
+     - 3.95
+     - 5.41
    * - ``spi_cs_n``, ``spi_mosi``
      - ``spi_sclk``
      - setup slack
-     - 0.56
-     - 2.13
-     - 3.00
+     - 0.59
+     - 2.16
+     - 3.03
    * - ``spi_cs_n``, ``spi_mosi``
      - ``spi_sclk``
      - hold slack
-     - 51.78
-     - 51.06
-     - 50.65
+     - 50.66
+     - 50.39
+     - 50.25
    * - ``irq``, ``permit_a``, ``permit_b``
      - ``clk``
      - latest output
-     - 8.36
-     - 5.15
-     - 3.52
+     - 8.42
+     - 5.19
+     - 3.54
    * - ``irq``, ``permit_a``, ``permit_b``
      - ``clk``
      - earliest output
-     - 6.94
-     - 4.09
-     - 2.72
+     - 6.87
+     - 4.06
+     - 2.70
    * - ``spi_miso``
      - ``spi_sclk``
      - latest output
-     - 8.73
-     - 5.25
-     - 3.46
+     - 7.23
+     - 4.40
+     - 2.98
    * - ``spi_miso``
      - ``spi_sclk``
      - earliest output
-     - 6.12
-     - 3.52
-     - 2.30
+     - 5.57
+     - 3.20
+     - 2.10
    * - ``fe_a_data[17:0]``, ``fe_a_frame``, ``fe_b_data[17:0]``,
        ``fe_b_frame``, ``rst_n``, ``scan_en``, ``scan_in[1:0]``, ``spi_cs_n``,
        ``spi_mosi``
      - ``clk`` (scan)
      - setup slack
-     - 5.46
-     - 8.99
-     - 10.93
+     - 9.27
+     - 11.37
+     - 12.51
    * - ``fe_a_data[17:0]``, ``fe_a_frame``, ``fe_b_data[17:0]``,
        ``fe_b_frame``, ``rst_n``, ``scan_en``, ``scan_in[1:0]``, ``spi_cs_n``,
        ``spi_mosi``
      - ``clk`` (scan)
      - hold slack
-     - 0.19
-     - 0.08
-     - 0.05
+     - 0.30
+     - 0.15
+     - 0.09
    * - ``irq``, ``permit_a``, ``permit_b``, ``scan_out[1:0]``, ``spi_miso``
      - ``clk`` (scan)
      - latest output
-     - 10.48
-     - 6.38
-     - 4.25
+     - 9.87
+     - 6.07
+     - 4.10
    * - ``irq``, ``permit_a``, ``permit_b``, ``scan_out[1:0]``, ``spi_miso``
      - ``clk`` (scan)
      - earliest output
-     - 6.94
-     - 4.09
-     - 2.72
+     - 6.87
+     - 4.06
+     - 2.70
 
 Parasitics: slow slow_1p08V_125C.spef; typical typ_1p20V_25C.spef; fast fast_1p32V_m40C.spef.
 
@@ -698,7 +698,7 @@ these steps.
    own sign-off configuration, whose frozen table keeps the ports, pins,
    outline, placement, clock tree and every layer below Metal1.
 
-Release 2.2's final database is frozen at release, and one change follows
+Release 2.3's final database is frozen at release, and one change follows
 these steps on it: the permit force, which adds CONTROL[2] to force both
 permits low, built by ``make eco-layout``. Its cells and groups are given in
 the Outwash-BLM specification (Metal-only ECO, Permit force) and in the ECO's
@@ -707,14 +707,14 @@ of some cells along the core's east edge, so a change leaves them whole, and
 the permit force takes groups of the next column.
 
 The permit force routes 18 nets again, leaves every base layer
-identical to release 2.2's GDS (21 base layers identical), and its sign-off finds no cell
+identical to release 2.3's GDS (21 base layers identical), and its sign-off finds no cell
 added, removed, moved or resized. A further change must leave the used cells
 alone, which the map marks, and take free groups that keep every cell within
 reach.
 
 In release 1.1 the test-mode exit was also a change of this kind, on release
 1.0's layout. From release 2.0 on it is part of the RTL of record. The SPI
-request changes of releases 2.1 and 2.2 (SPI and register file) added
+request changes of releases 2.1 to 2.3 (SPI and register file) added
 registers, so each was laid out anew rather than made from spares.
 
 Errata
@@ -766,7 +766,7 @@ Errata
 Known limitations
 -----------------
 
-The items below stand as of release 2.2 (run record Release 2.2). Each is a pending item of the sign-off or a miss that the
+The items below stand as of release 2.3 (run record Release 2.3). Each is a pending item of the sign-off or a miss that the
 project's records list, and each row can be removed or changed on its own.
 
 .. list-table::
@@ -781,17 +781,17 @@ project's records list, and each row can be removed or changed on its own.
        whose reset changes no output, a test-mode reset bypass and a staged
        bound's enable term) have no test that catches them; ``make
        mutant-proofs`` proves two of release 2.0's kinds equal.
-     - run record Release 2.2
+     - run record Release 2.3
    * - extra DRC rules
      - The kit's extra DRC rules are left out of the sign-off runs, as its
        release bars leave them out for a block of over 10,000 cells, and run
        in a configuration of their own. On release 1.1's GDS they found
        ``Slt.c`` on the ten supply feeds (fixed at the cause, the feeds are
        now fingers of at most 30 um). On the frozen GDS and the ECO's GDS of
-       releases 2.0 and 2.2, and on release 2.1's frozen GDS, they ran to the
-       end with no marker; on release 2.1's ECO GDS they were stopped for
+       releases 2.0, 2.2 and 2.3, and on release 2.1's frozen GDS, they ran to
+       the end with no marker; on release 2.1's ECO GDS they were stopped for
        time
-     - run records Release 2.0, Release 2.1 and Release 2.2
+     - run records Release 2.0, Release 2.1, Release 2.2 and Release 2.3
    * - RTL simulation from a random state
      - The SPI domain has no clock while ``rst_n`` is low, and the lane's port
        assertions are evaluated at every clock edge while reset is high, so a
@@ -805,7 +805,7 @@ project's records list, and each row can be removed or changed on its own.
        layout, and ``make eco-nets`` lists them: those that the ECO
        reconnected and neighbours that the router moved to make room, which
        keep their connections. The ECO routes 18 nets again.
-     - run record Release 2.2
+     - run record Release 2.3
    * - the ECO's copy
      - The ECO's targets remake its patched copy of the project whenever a
        committed file's content has changed, a record run's
@@ -815,7 +815,7 @@ project's records list, and each row can be removed or changed on its own.
        the ECO's sign-off after every make target of the ECO has ended.
      - run record Release 2.2
    * - scan test time
-     - The chains hold 5,021 and 4,964 flops against the 4,000 planned, so one
+     - The chains hold 5,022 and 4,964 flops against the 4,000 planned, so one
        load takes 250 us at 20 MHz. The two scan pads fix the chain count,
        and the test time is accepted.
      - Outwash-BLM design review, S9
@@ -824,7 +824,7 @@ project's records list, and each row can be removed or changed on its own.
        threshold and cascade memories, which only the coincidence of the
        heaviest draw wakes, at 0.1 mW, since it takes a memory's access power
        from the state of its pins over the time analysed. The highest 1 us
-       slice, analysed apart, gives 62.57 mW against 40.55 mW over the
+       slice, analysed apart, gives 61.68 mW against 39.82 mW over the
        window, and the core supply is to be planned for it.
      - Outwash-BLM specification, Heaviest draw
 
@@ -861,7 +861,7 @@ Hand-off views
 
 ``make eco-layout`` writes the permit-force ECO's GDS, both netlists and its
 spare-cell map into ``build/views/eco`` under the same names, and ``make
-eco-signoff`` adds its base-layer XOR result against release 2.2's GDS
+eco-signoff`` adds its base-layer XOR result against release 2.3's GDS
 (``outwash_blm_xor.txt``).
 ``make views-checksums`` prints the size and SHA-256 of every built view. The
 GDS is written without time stamps, so every view, the GDS included, repeats

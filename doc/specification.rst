@@ -703,7 +703,7 @@ The requirements planned about 32,000 placed cells. The short window's depth is
 because the first synthesis at 12 gave 43,067 cells. The sign-off counts the
 netlist without the 14 supply pads and the memories. The three tables below
 are written by ``make census`` from the final DEF and the synthesized netlist
-of release 2.2 (run record Release 2.2).
+of release 2.3 (run record Release 2.3).
 
 Every instance of the final database falls in exactly one class, which the
 census finds from the name that the flow gives it. Synthesized cells keep
@@ -724,11 +724,11 @@ end-cap cells, so that class is empty.
      - Cells
      - Area (um2)
    * - synthesized gates
-     - 22,470
-     - 212,114
+     - 21,755
+     - 205,484
    * - flops with scan
-     - 9,985
-     - 634,222
+     - 9,986
+     - 634,449
    * - flops without scan
      - 1
      - 49
@@ -739,38 +739,38 @@ end-cap cells, so that class is empty.
      - 272
      - 8,390
    * - clock trunk
-     - 16
-     - 726
+     - 20
+     - 907
    * - clock tree buffers
-     - 2,865
-     - 64,486
+     - 2,724
+     - 61,702
    * - memory clock buffers
      - 98
      - 1,422
    * - hold buffers
-     - 1,820
-     - 18,892
+     - 1,822
+     - 19,485
    * - repair buffers
-     - 9,036
-     - 70,379
+     - 7,911
+     - 62,635
    * - remapped gates
-     - 706
-     - 6,584
+     - 1,124
+     - 10,476
    * - spare cells
-     - 1,595
-     - 19,732
+     - 1,584
+     - 19,596
    * - tie cells
-     - 928
-     - 6,735
+     - 927
+     - 6,728
    * - antenna diodes
-     - 22
-     - 120
+     - 16
+     - 87
    * - tap and end cells
      - 0
      - 0
    * - **placed standard cells**
-     - **49,818**
-     - **1,043,966**
+     - **48,244**
+     - **1,031,526**
    * - pad cells
      - 69
      - 993,600
@@ -784,11 +784,11 @@ end-cap cells, so that class is empty.
      - 10
      - 971,057
    * - decap
-     - 67,129
-     - 815,698
+     - 68,115
+     - 823,159
    * - fill
-     - 55,201
-     - 543,797
+     - 55,038
+     - 548,776
 
 .. list-table:: From the netlist to the final database
    :header-rows: 1
@@ -797,50 +797,50 @@ end-cap cells, so that class is empty.
      - Cells
      - Area (um2)
    * - synthesized standard cells
-     - 34,220
-     - 720,520
+     - 34,170
+     - 720,135
    * - flops replaced by their scan twins
      - 0
-     - +145,021
+     - +145,206
    * - gates resized by repair
      - 0
-     - +1,863
-   * - removed by repair (731 buffers, 358 inverters, 401 gates)
-     - -1,490
-     - -12,616
+     - +1,070
+   * - removed by repair (758 buffers, 547 inverters, 849 gates)
+     - -2,154
+     - -18,026
    * - scan lockup latches added
      - +4
      - +116
    * - clock trunk added
-     - +16
-     - +726
+     - +20
+     - +907
    * - clock tree buffers added
-     - +2,865
-     - +64,486
+     - +2,724
+     - +61,702
    * - memory clock buffers added
      - +98
      - +1,422
    * - hold buffers added
-     - +1,820
-     - +18,892
+     - +1,822
+     - +19,485
    * - repair buffers added
-     - +9,036
-     - +70,379
+     - +7,911
+     - +62,635
    * - remapped gates added
-     - +706
-     - +6,584
+     - +1,124
+     - +10,476
    * - spare cells added
-     - +1,595
-     - +19,732
+     - +1,584
+     - +19,596
    * - tie cells added
-     - +926
-     - +6,721
+     - +925
+     - +6,713
    * - antenna diodes added
-     - +22
-     - +120
+     - +16
+     - +87
    * - **placed standard cells**
-     - **49,818**
-     - **1,043,966**
+     - **48,244**
+     - **1,031,526**
 
 A gate that synthesis left without a name is counted with the unit of the
 nearest named register or net that it feeds, and a gate that feeds only pads
@@ -855,85 +855,85 @@ or memories with the nearest unit that feeds it.
      - Other cells
      - Area (um2)
    * - range merge
-     - 4,066
+     - 4,155
      - 350
-     - 3,716
-     - 52,741
+     - 3,805
+     - 53,672
    * - short window
-     - 2,691
+     - 2,646
      - 1,104
-     - 1,587
-     - 69,247
+     - 1,542
+     - 68,902
    * - long window
-     - 2,292
+     - 2,253
      - 326
-     - 1,966
-     - 35,042
+     - 1,927
+     - 34,670
    * - cascade
-     - 9,824
+     - 9,614
      - 2,496
-     - 7,328
-     - 190,690
+     - 7,118
+     - 188,805
    * - threshold
-     - 3,149
+     - 3,144
      - 2,492
-     - 657
-     - 129,525
+     - 652
+     - 129,581
    * - compare
-     - 4,779
+     - 4,770
      - 90
-     - 4,689
-     - 48,190
+     - 4,680
+     - 48,089
    * - lane ports and diagnostic reads
-     - 1,341
+     - 1,443
      - 348
-     - 993
-     - 26,630
+     - 1,095
+     - 27,457
    * - capture
      - 79
      - 76
      - 3
      - 3,741
    * - FIFOs
-     - 1,723
+     - 1,722
      - 1,340
-     - 383
-     - 70,212
+     - 382
+     - 70,099
    * - slot timer
-     - 450
+     - 487
      - 84
-     - 366
-     - 7,425
+     - 403
+     - 7,795
    * - register file
-     - 2,251
+     - 2,259
      - 642
-     - 1,609
-     - 46,797
+     - 1,617
+     - 46,801
    * - SPI
-     - 337
-     - 94
-     - 243
-     - 6,702
+     - 336
+     - 95
+     - 241
+     - 6,739
    * - memory BIST
-     - 1,128
+     - 1,133
      - 500
-     - 628
-     - 30,709
+     - 633
+     - 30,749
    * - permit
-     - 83
+     - 102
      - 34
-     - 49
-     - 2,143
+     - 68
+     - 2,310
    * - resets, test clock muxes and gates
      - 27
      - 10
      - 17
      - 728
    * - **standard cells**
-     - **34,220**
-     - **9,986**
-     - **24,234**
-     - **720,520**
+     - **34,170**
+     - **9,987**
+     - **24,183**
+     - **720,135**
    * - memories
      - 10
      -
@@ -1115,9 +1115,9 @@ built tree gave a skew of 0.37 ns at the slow corner (run record Release 2.0).
 These are estimates before routing. On the final database, with the
 parasitics extracted for the hand-off views at each corner, the project's
 clock script (``check-clock``), which counts from the clock pad's core pin,
-measures on release 2.2 an insertion of 2.75 ns and a skew of 0.36 ns at the
-slow corner, and 1.20 ns and 0.16 ns at the fast one for the registers and
-memory clock pins of ``clk`` (run record Release 2.2). Release 1.1 read an insertion of 2.55 ns and a skew of 0.44 ns at the
+measures on release 2.3 an insertion of 2.85 ns and a skew of 0.37 ns at the
+slow corner, and 1.22 ns and 0.15 ns at the fast one for the registers and
+memory clock pins of ``clk`` (run record Release 2.3). Release 1.1 read an insertion of 2.55 ns and a skew of 0.44 ns at the
 slow corner, and 1.11 ns and 0.19 ns at the fast one.
 
 Power grid
@@ -1234,32 +1234,37 @@ reported beside it with its own change, and it must not rise above release
      - Release 2.0 (run record Release 2.0)
      - Release 2.1 (run record Release 2.1)
      - Release 2.2 (run record Release 2.2)
+     - Release 2.3 (run record Release 2.3)
    * - power over the 10 us window
      - 59.21 mW
      - 39.91 mW
      - 39.93 mW
      - 40.55 mW
+     - 39.82 mW
    * - static IR drop over the window, pads as the only sources
      - 0.363 % (4.4 mV)
      - 0.287 % (3.4 mV)
      - 0.287 % (3.4 mV)
      - 0.318 % (3.8 mV)
+     - 0.295 % (3.5 mV)
    * - power over the highest 1 us slice
      - 75.86 mW (960.2 to 961.2 us)
      - 61.83 mW (960.2 to 961.2 us)
      - 62.11 mW (960.2 to 961.2 us)
      - 62.57 mW (960.2 to 961.2 us)
+     - 61.68 mW (960.2 to 961.2 us)
    * - static IR drop over that slice
      - 0.441 % (5.3 mV)
      - 0.383 % (4.6 mV)
      - 0.386 % (4.6 mV)
      - 0.414 % (5.0 mV)
+     - 0.403 % (4.8 mV)
 
 At 1.25 times release 1.1's highest slice, 94 mW, the drop scaled to 0.55 %
 against the limit of 2 % (Power grid), and the design used 63 % of the grid's
-design value of 150 mW. The highest slices of releases 2.0 to 2.2 are lower,
-so that margin grows: at 1.25 times release 2.2's 62.57 mW the drop scales to
-0.52 %.
+design value of 150 mW. The highest slices of releases 2.0 to 2.3 are lower,
+so that margin grows: at 1.25 times release 2.3's 61.68 mW the drop scales to
+0.50 %.
 
 The savings were judged before routing with ``make power-estimate``, which
 runs the workload on the netlist of the clock tree stage with placement
@@ -1424,9 +1429,9 @@ within 200 um of one with 40 um to spare for legalization. A grid point over a
 macro or halo moves its group to the nearest row, and a cell still out of reach
 gets a group of its own. Each group holds a ``sg13g2_dfrbp_1`` on the core
 clock, a NAND2, a NOR2, a MUX2, two inverters, two buffers and three tie
-cells, with all inputs tied. The final placement of release 2.2 has 145
+cells, with all inputs tied. The final placement of release 2.3 has 144
 groups, and the permit force uses cells of three of them. The farthest
-standard cell lies 170.3 um from a group that is left whole. Before detailed routing, decap
+standard cell lies 179.4 um from a group that is left whole. Before detailed routing, decap
 cells fill 60 % of the free row area, and the stage fails below 50 %. Filler
 cells take the rest. ``make views`` writes the spare-cell map with the other
 hand-off views.
@@ -1434,14 +1439,14 @@ hand-off views.
 Metal-only ECO
 --------------
 
-Release 2.2's final database is made by the layout stages from the RTL of
+Release 2.3's final database is made by the layout stages from the RTL of
 record and is frozen at release. The permit force is the one metal-only ECO on
 it. The ECO is a script that reconnects spare cells, adds, removes, moves and
 resizes no cell, routes only the touched nets again and makes its GDS by the
 same merge, seal ring and fill. A project script compares every base layer of
 the ECO's GDS with the frozen database's by XOR. The ECO's sign-off
 configuration has the same limits and the same power goal, a frozen table
-against release 2.2's database that keeps ports, pins, outline, placement,
+against release 2.3's database that keeps ports, pins, outline, placement,
 clock tree and every layer below Metal1, and goals of no cell added, removed,
 moved or resized. The spare flops stay sinks of the core clock tree, so that
 the ECO's new register adds no sink to a leaf that the frozen table keeps.
@@ -1456,11 +1461,12 @@ file) made as a metal-only ECO from two spare cells, and the permit force on
 top (run record Release 1.1). In release 2.0 the test-mode exit is part of the
 RTL of record and is laid out with it, and the flow no longer rebuilds
 release 1.0. Release 2.1 was a new layout of release 2.0's RTL with the SPI
-request change (SPI and register file, design review S17 to S20), and release
-2.2 is one of release 2.1's RTL with the cancel toggle (design review S21),
-each by the same flow, with the permit force made on it by the same script.
-The flow no longer rebuilds releases 2.0 and 2.1, which are rebuilt from their
-own commits.
+request change (SPI and register file, design review S17 to S20), release
+2.2 one of release 2.1's RTL with the cancel toggle (design review S21), and
+release 2.3 is one of release 2.2's RTL with the SPI target's own cancel flag
+(design review S22), each by the same flow, with the permit force made on it
+by the same script. The flow no longer rebuilds releases 2.0 to 2.2, which
+are rebuilt from their own commits.
 
 Permit force
 ~~~~~~~~~~~~
@@ -1475,7 +1481,7 @@ as 1 now removes both permits. The RTL and testbench change is a patch
 The copy's own synthesis is the reference for the ECO's equivalence check, and
 its testbench checks the bit at the end of the ``clear`` run.
 
-The ECO script works on release 2.2's final database and moves no cell. It
+The ECO script works on release 2.3's final database and moves no cell. It
 takes the write strobe of CONTROL from the netlist, as the select that holds
 CONTROL[1], or CONTROL[0] where synthesis built CONTROL[1] otherwise, and builds the new register from a spare flop, reset from the
 nearest leaf of the register file's reset tree that has a load to spare under
@@ -1487,7 +1493,7 @@ cell.
 The cells that the ECO uses, their groups and the distance of each permit's
 group from its register are those of the spare-cell map of the ECO.
 
-.. list-table:: Spare cells of the permit force on release 2.2 (distances between the centres of the register and of the group's multiplexer, Manhattan)
+.. list-table:: Spare cells of the permit force on release 2.3 (distances between the centres of the register and of the group's multiplexer, Manhattan)
    :header-rows: 1
 
    * - Cell
@@ -1512,8 +1518,8 @@ The groups are named in the flow's settings (``spare_6_7`` for the register,
 ``spare_10_11`` and ``spare_9_10`` for the permits). ``permit_a`` takes its
 nearest group; ``permit_b``'s nearest, ``spare_9_11`` of the east column, is
 left whole, because it is the only group within reach of some cells along the
-core's east edge: taking it would leave 42 cells beyond 200 um, the farthest at
-266.9 um.
+core's east edge: taking it would leave 36 cells beyond 200 um, the farthest at
+268.3 um.
 
 The ECO adds no flop to the scan chains. PERMIT_FORCE is a spare flop on
 ``clk`` outside the chains, and it is the one register on ``clk`` that scan
@@ -1667,8 +1673,8 @@ utilization, decap share, spare-cell reach, TopMetal2 spacing, clock insertion
 and skew, the floorplan and scan targets, and the equivalence of the final
 netlist with the RTL with ``test_mode`` free, since the sign-off's check holds
 it at 0. The design review lists what each finding is covered by. The
-testbench passes all 18 runs on the RTL of release 2.2, which cover 99.1 % of
-its lines and 98.9 % of its branches (run record Release 2.2).
+testbench passes all twelve runs on the RTL of release 2.3, which cover 99.1 % of
+its lines and 98.9 % of its branches (run record Release 2.3).
 
 Clock gates
 ~~~~~~~~~~~
