@@ -185,3 +185,12 @@ parentheses; the rows before the frozen layout give only the second.
      - 0
      - 1.044
      - 13-release-2.2
+   * - release 2.3: the SPI target's cancel flag (S22), release 2.0's flow, from a clean checkout
+     - GDS, full sign-off, record and release runs
+     - +0.484
+     - 0
+     - +0.085
+     - 27 (0 short)
+     - 0
+     - 1.032
+     - 14-release-2.3
