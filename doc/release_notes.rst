@@ -1,6 +1,163 @@
 Outwash-BLM release notes
 =========================
 
+Release 2.3
+-----------
+
+Release 2.3 mends the SPI request handshake once more (design review S22) in
+the RTL of record, on a new layout by release 2.0's flow, with the same
+pinout, outline and settings. The permit force is made again as the one
+metal-only ECO, on release 2.3's frozen database.
+
+The figures of this release come from the release run (run record Release
+2.3) of commit 6651ffd, from a clean checkout with the locked limits beside
+it: ``make views check-liberty``, the sign-off with ``--record`` on the design
+and ``make eco-signoff SIGNOFF_FLAGS=--record`` beside it, ``make -k checks
+equiv-final`` and ``make eco-checks``, the sign-off with ``--release`` on the
+design and on the ECO, ``make power-report``, ``make power-peak`` and ``make
+path-report`` on the design and the first two on the ECO. The commits after
+it change documents, records and the package list of ``.ci/run`` only.
+Release 2.3 is **signed off**: SIGNOFF PASS, also under the release bars,
+and so is the permit-force ECO on it.
+
+Changes
+~~~~~~~
+
+- RTL: the SPI target keeps whether a cancel has been made since the last
+  request of its own in a flag of its own, set with the cancel toggle and
+  cleared with the request toggle, instead of reading it from the two
+  synchronized answers, which can arrive one ``spi_sclk`` edge apart when the
+  register file answers a request and its cancel together (S22). One flop
+  added.
+- Testbench: a case in the ``spi`` run of a read 2, 3 and 4 ``spi_sclk``
+  edges after a waiting write and its cancel are answered together, and
+  ``make spi-answer-order`` (in ``make test``), which runs it with one more
+  stage on the request's answer and must fail with release 2.2's cancel
+  condition on top.
+- Sign-off and specification: the crossing rows and the crossing table give
+  the reason why the two answers may arrive in either order.
+- ``make gate-equiv`` compares the clock gates with release 1.1's RTL with the
+  three SPI request changes applied to it.
+- Interface: the cancel table's first row holds for a request whose edge came
+  with ``clk`` stopped, and a waiting request that ``clk`` carried into the
+  register file before it stopped executes once.
+- ``.ci/run`` installs ``patch`` and ``git`` where they are missing.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 2.3
+     - Permit-force ECO on it
+   * - ``signoff run ... --record``
+     - **SIGNOFF PASS**, 30 passed
+     - **SIGNOFF PASS**, 30 passed
+   * - ``signoff run ... --release``
+     - **SIGNOFF PASS**, 31 passed
+     - **SIGNOFF PASS**, 31 passed
+
+Both databases: power goal met (39.82 mW against 53.3 mW), die-area goal met,
+setup +0.484 ns, hold +0.085 ns, DRC 0, LVS passed, bench 18 of 18, coverage
+99.1 % of lines and 98.9 % of branches, gatesim 24 of 24, mutants 27 of 30
+(20 of 20 in control logic). The ECO's frozen table and cell goals passed (no
+cell added, removed, moved or resized; every base layer identical to release
+2.3's). The project's scan, BIST, four-state reset, permit, utilization,
+decap, spare, TopMetal2 and clock checks pass on both, and ``make
+equiv-final`` proves release 2.3's netlist equal to the RTL with
+``test_mode`` free. The kit's extra DRC rules, in their own configuration,
+ran to the end on the frozen GDS and on the ECO's with no marker (the main
+rules' 745 ``Pad.fR`` markers inside the kit's cells are not counted).
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Over the workload's window, 955.199 to 965.178 us, the sign-off gives
+39.82 mW on both databases, against the goal of 53.3 mW, and a drop of
+0.295 % (3.54 mV). Over the highest 1 us slice, 960.199 to 961.199 us
+(``make power-peak``), it gives 61.68 mW on both, against release 1.1's
+75.86 mW, and a drop of 0.403 % (4.83 mV). The project's own report gives
+39.33 mW over the window and 60.57 mW over that slice.
+
+Views
+~~~~~
+
+Built by the release run; the build of commit 39d144a and the ECO made on it
+at commit 61a93fb gave the same SHA-256 for both GDS, and the small views
+equal the committed ones under ``views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Bytes
+     - SHA-256
+   * - ``eco/outwash_blm.gds``
+     - 126,726,464
+     - ``a0ebbc92d5521a0b50ede71b187c7f73b8b6aecda762cc242a438bda86cad520``
+   * - ``eco/outwash_blm.v``
+     - 8,272,364
+     - ``272a2b0c7b2d83c334032f9c1578219c22f297bb08ff66b9b01eff921326dae4``
+   * - ``eco/outwash_blm_lvs.v``
+     - 16,775,019
+     - ``2241f4f83bf82f2e47a6cd51ab3b4aa3fc9e4f1655914f406864f0ca2f208c3c``
+   * - ``eco/outwash_blm_spares.csv``
+     - 104,727
+     - ``1d82c2c1a157d2d1165a500cc8ab08ebba027b1adb7423cea50836d34a4ee2c9``
+   * - ``eco/outwash_blm_xor.txt``
+     - 516
+     - ``207e94249a7fb55de39f8cabd47535bdb0c771743cac70dfa1b7d2aac9f3fc79``
+   * - ``outwash_blm.gds``
+     - 126,717,670
+     - ``72a62a2e46e8a08c8dbac1460fff6394cdc4339517a2f5a1ade0348bf287de66``
+   * - ``outwash_blm.lef``
+     - 29,180
+     - ``53d2fb37c15f526f268a94f801f9c68eec4816d78395755e8ace2cb963d36b53``
+   * - ``outwash_blm.v``
+     - 8,272,028
+     - ``c39b608b72462c61cb17b43d0df02e96fc54634aa9df0c287a78a6fa5cc81d17``
+   * - ``outwash_blm_bist.sdc``
+     - 28,006
+     - ``b31b4fd7b8e0eadcc9aeddb345067fd28fbe7e190996cf70e2888c19ec2443ad``
+   * - ``outwash_blm_bist.txt``
+     - 202
+     - ``3e33a73b3d8ad6bade381109562226f1686393519242d2ee9a81e9b3d55c89af``
+   * - ``outwash_blm_fast.lib``
+     - 243,681
+     - ``6749bc1ac985d4805ccd546e5f43d6559aa27092a52d53652ed6b9da199910b4``
+   * - ``outwash_blm_fast.spef``
+     - 76,954,803
+     - ``e6796f6bf640481632efacb01e4c5ca1391f03dc81e4cdc7d6acf33c51d1cd87``
+   * - ``outwash_blm_func.sdc``
+     - 28,006
+     - ``634dc9189cc73a3dcedcb0aecac3926d2a71671d6e2d200539f5d1eb3ea1a6f4``
+   * - ``outwash_blm_lvs.v``
+     - 16,774,683
+     - ``43728583ea9702b9aebb98cc0f9db0bf33a215453237e2e7fd5a2a7a36e01a99``
+   * - ``outwash_blm_scan.sdc``
+     - 18,596
+     - ``88159078a0b03c30060586fb6d47e9a587d5a771aee04c09973a6bb6605f1ce0``
+   * - ``outwash_blm_scan.txt``
+     - 432
+     - ``b7d0bf528bf830307b63092771da26dce222059e7b83e521483d3ad298dc36fe``
+   * - ``outwash_blm_slow.lib``
+     - 244,495
+     - ``1e918649ff20fe52b8d889eeb10daaf4fb6bbdbeacd04829b1e33e4bc805eeab``
+   * - ``outwash_blm_slow.spef``
+     - 76,954,791
+     - ``1f05d3f0e383a9bf747e7426a322c2f79279a33bff4619a05fb928bde3343f32``
+   * - ``outwash_blm_spares.csv``
+     - 104,655
+     - ``9cc2cd6417b0bb53cd617ee3c4b95b6409df7f67fc92122cbddec3cbdbf4b368``
+   * - ``outwash_blm_typ.lib``
+     - 243,367
+     - ``d01c41d1bb0f792893e3520b01256a12009245cb930376af0ca4426020830f6b``
+   * - ``outwash_blm_typ.spef``
+     - 76,954,802
+     - ``4281d73f1f11c02f324a8e5a53ccb9c28e2153213c8edfe964feea4ebf3315a7``
+
 Release 2.2
 -----------
 
